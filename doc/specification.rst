@@ -320,14 +320,25 @@ hang on the register tree. A serial trunk with a tap under each slice is
 not used because it would clock ``u_slice3`` about 100 ps after
 ``u_slice0``.
 
-As built, the slice tree is drawn by a flow hook: a buffer chain from
-the clock port along the strip to the middle of the row, one buffer at
-the middle of each half, and equal wires from there to the clock pins of
-two neighbouring slices. The registers' trees are the tree builder's.
+As built, both trees of the top are drawn by flow hooks. The slice tree
+is a buffer chain from the clock port along the strip to the middle of
+the row, one buffer at the middle of each half, and equal wires from
+there to the clock pins of two neighbouring slices. The top's registers
+are split by area into groups: the west region, and in each slice's
+column its part of the strip, its channel and the north band above it.
+Each group has a tap buffer on a second chain beside the first, and the
+tree builder builds only below the taps and below the AXI clock gate. A
+north band's tap is driven by a riser in the strip over the slice on
+M7. After the trees are built, delay buffers after each tap bring every
+group to the latest mean arrival at the slow corner, which is that of
+the slices' registers (their clock pins plus the insertion delay in the
+slice's view). The top's clock nets run on M6 and M7.
+
 Inside the slice the SRAM clock pins do not hang on the register tree
 but get a small tree of their own from the clock port, drawn between the
 bank rows, since on a leaf their 25 fF pins made them the latest sinks
-by about 80 ps. Neither tree has yet been measured on a routed layout.
+by about 80 ps. They are clocked about 90 ps ahead of the slice's
+registers, which the flat skew over every sink includes.
 
 =====================================  ==============
 Figure                                 Limit

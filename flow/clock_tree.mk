@@ -3,6 +3,8 @@ export HIZ_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(HIZ_ROOT)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(HIZ_ROOT)/flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# clock wires are estimated on the lowest layer that clock nets may take
+export HIZ_CLOCK_LAYER = $(MIN_CLK_ROUTING_LAYER)
 
 # macros whose clock pins get a tree of their own (HIZ_BLOCKS, set by each level), drawn at one height
 export HIZ_BLOCK_BUFFER = BUFx16f_ASAP7_75t_L

@@ -59,6 +59,7 @@ module hiz_slice #(
   wire        update_all;
   wire [15:0] update_depth;
   wire [1:0]  block_bank;
+  wire        block_select_next;
   wire [7:0]  block_address;
 
   hiz_update_ingress u_ingress (
@@ -76,6 +77,7 @@ module hiz_slice #(
     .update_all    (update_all),
     .update_depth  (update_depth),
     .block_bank    (block_bank),
+    .block_select_next (block_select_next),
     .block_address (block_address),
     .evt_drop      (evt_drop)
   );
@@ -197,19 +199,23 @@ module hiz_slice #(
   // bank pairs, placed in the pin channels, send the centre one update word and
   // 16 compare bits each instead of both read words
   hiz_bank_pair u_pair_west (
+    .clk                (clk),
     .bank_read_data     (bank_read_data[511:0]),
     .query_zmin         (query_zmin),
     .query_select       (query_data_bank[0]),
-    .update_select      (block_bank[0]),
+    .update_load        (block_accept),
+    .update_select_next (block_select_next),
     .query_tile_greater (pair_query_greater[15:0]),
     .update_read_data   (pair_update_data[255:0])
   );
 
   hiz_bank_pair u_pair_east (
+    .clk                (clk),
     .bank_read_data     (bank_read_data[1023:512]),
     .query_zmin         (query_zmin),
     .query_select       (query_data_bank[0]),
-    .update_select      (block_bank[0]),
+    .update_load        (block_accept),
+    .update_select_next (block_select_next),
     .query_tile_greater (pair_query_greater[31:16]),
     .update_read_data   (pair_update_data[511:256])
   );

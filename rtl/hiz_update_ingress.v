@@ -15,6 +15,7 @@ module hiz_update_ingress (
   output reg        update_all,
   output reg [15:0] update_depth,
   output     [1:0]  block_bank,
+  output            block_select_next,
   output     [7:0]  block_address,
   output reg        evt_drop
 );
@@ -72,6 +73,7 @@ module hiz_update_ingress (
 
   assign update_start = merge_window[0];
   assign block_bank = {held_y[0], held_x[0]};
+  assign block_select_next = block_x[1];
   assign block_address = {held_y[4:1], held_x[4:1]};
 
   // accepted update, valid with update_start or update_merge

@@ -7,19 +7,25 @@ CHECK_SLICE_ODB ?= $(call hiz_results,hiz_slice)/$(CHECK_STAGE).odb
 CHECK_TOP_ODB ?= $(call hiz_results,hiz_top)/$(CHECK_STAGE).odb
 CHECK_SLICE_FLOORPLAN ?= $(call hiz_results,hiz_slice)/2_floorplan.odb
 CHECK_TOP_FLOORPLAN ?= $(call hiz_results,hiz_top)/2_floorplan.odb
-ifeq ($(CHECK_STAGE),6_final)
-CHECK_SLICE_NETLIST ?= $(call hiz_results,hiz_slice)/6_final.v
-CHECK_SLICE_SPEF ?= $(call hiz_results,hiz_slice)/6_final.spef
-CHECK_TOP_NETLIST ?= $(call hiz_results,hiz_top)/6_final.v
-CHECK_TOP_SPEF ?= $(call hiz_results,hiz_top)/6_final.spef
-else
-CHECK_SLICE_NETLIST ?= $(HIZ_CHECKS)/$(CHECK_STAGE)/hiz_slice.v
-CHECK_SLICE_SPEF ?= $(HIZ_CHECKS)/$(CHECK_STAGE)/hiz_slice.spef
-CHECK_TOP_NETLIST ?= $(HIZ_CHECKS)/$(CHECK_STAGE)/hiz_top.v
-CHECK_TOP_SPEF ?= $(HIZ_CHECKS)/$(CHECK_STAGE)/hiz_top.spef
-endif
 CHECK_SLICE_REPORT ?= $(HIZ_BUILD)/signoff/hiz_slice/report.json
 CHECK_TOP_REPORT ?= $(HIZ_BUILD)/signoff/hiz_top/report.json
+
+# final layouts take sign-off's extraction for each corner
+ifeq ($(CHECK_STAGE),6_final)
+CHECK_SLICE_NETLIST ?= $(call hiz_results,hiz_slice)/6_final.v
+CHECK_TOP_NETLIST ?= $(call hiz_results,hiz_top)/6_final.v
+CHECK_SLICE_SPEF_slow ?= $(dir $(CHECK_SLICE_REPORT))parasitics/SS.spef
+CHECK_SLICE_SPEF_fast ?= $(dir $(CHECK_SLICE_REPORT))parasitics/FF.spef
+CHECK_TOP_SPEF_slow ?= $(dir $(CHECK_TOP_REPORT))parasitics/SS.spef
+CHECK_TOP_SPEF_fast ?= $(dir $(CHECK_TOP_REPORT))parasitics/FF.spef
+else
+CHECK_SLICE_NETLIST ?= $(HIZ_CHECKS)/$(CHECK_STAGE)/hiz_slice.v
+CHECK_TOP_NETLIST ?= $(HIZ_CHECKS)/$(CHECK_STAGE)/hiz_top.v
+CHECK_SLICE_SPEF_slow ?= $(HIZ_CHECKS)/$(CHECK_STAGE)/hiz_slice.spef
+CHECK_SLICE_SPEF_fast ?= $(CHECK_SLICE_SPEF_slow)
+CHECK_TOP_SPEF_slow ?= $(HIZ_CHECKS)/$(CHECK_STAGE)/hiz_top.spef
+CHECK_TOP_SPEF_fast ?= $(CHECK_TOP_SPEF_slow)
+endif
 
 # flat timing corners and modes, one session each
 CHECK_CORNERS ?= slow fast
@@ -31,16 +37,13 @@ hiz_check = $(call hiz_orfs,$(1)) run NUM_CORES=$(HIZ_CHECK_CORES) LOG_DIR=$(HIZ
 hiz_flat = $(call hiz_check,hiz_top,$(1),$(2)) OPENROAD_CMD='sta -exit -no_init -threads $(HIZ_CHECK_CORES)' \
   HIZ_LIBERTY_DIR=$(HIZ_CHECKS)/liberty \
   HIZ_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) HIZ_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-  HIZ_SLICE_SPEF=$(CHECK_SLICE_SPEF) HIZ_TOP_SPEF=$(CHECK_TOP_SPEF)
+  HIZ_SLICE_SPEF=$(CHECK_SLICE_SPEF_$(3)) HIZ_TOP_SPEF=$(CHECK_TOP_SPEF_$(3)) HIZ_CORNER=$(3)
 
 # every corner and mode is run, and the target fails if one of them did
 hiz_flat_all = failures=0; \
-  for corner in $(CHECK_CORNERS); do \
-    for mode in $(CHECK_MODES); do \
-      $(call hiz_flat,$(1),$(2)_$${corner}_$${mode%%:*}) HIZ_CORNER=$$corner HIZ_MODE=$${mode%%:*} HIZ_SDC=$${mode\#*:} \
-        || failures=$$((failures + 1)); \
-    done; \
-  done; \
+  $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES), \
+    $(call hiz_flat,$(1),$(2)_$(corner)_$(firstword $(subst :, ,$(mode))),$(corner)) \
+      HIZ_MODE=$(firstword $(subst :, ,$(mode))) HIZ_SDC=$(lastword $(subst :, ,$(mode))) || failures=$$((failures + 1));)) \
   test $$failures -eq 0
 
 # a check on a bad input must fail, and with the expected line
@@ -106,9 +109,9 @@ clock-tree:
 # the slice's parasitics cut off after half of its nets
 clock-tree-bad:
 	mkdir -p $(HIZ_CHECKS)/bad
-	nets=$$(grep -c '^\*D_NET' $(CHECK_SLICE_SPEF)); \
-	  awk -v keep=$$((nets / 2)) '/^\*D_NET/ { count++ } count <= keep' $(CHECK_SLICE_SPEF) > $(HIZ_CHECKS)/bad/hiz_slice_half.spef
-	$(call hiz_flat,clock_tree,clock_tree_bad) HIZ_CORNER=slow HIZ_MODE=func HIZ_SDC=$(HIZ_ROOT)/flow/sdc/hiz_top.sdc \
+	nets=$$(grep -c '^\*D_NET' $(CHECK_SLICE_SPEF_slow)); \
+	  awk -v keep=$$((nets / 2)) '/^\*D_NET/ { count++ } count <= keep' $(CHECK_SLICE_SPEF_slow) > $(HIZ_CHECKS)/bad/hiz_slice_half.spef
+	$(call hiz_flat,clock_tree,clock_tree_bad,slow) HIZ_MODE=func HIZ_SDC=$(HIZ_ROOT)/flow/sdc/hiz_top.sdc \
 	  HIZ_SLICE_SPEF=$(HIZ_CHECKS)/bad/hiz_slice_half.spef > $(HIZ_CHECKS)/bad/clock_tree.out 2>&1; \
 	  $(call hiz_expect_failure,$(HIZ_CHECKS)/bad/clock_tree.out,loaded nets lack parasitics)
 
@@ -121,7 +124,7 @@ flat-timing-bad:
 	mkdir -p $(HIZ_CHECKS)/bad
 	sed 's/-period 1041.6 /-period 347.2 /' $(HIZ_ROOT)/flow/sdc/hiz_top.sdc > $(HIZ_CHECKS)/bad/hiz_top_fast.sdc
 	! cmp -s $(HIZ_ROOT)/flow/sdc/hiz_top.sdc $(HIZ_CHECKS)/bad/hiz_top_fast.sdc
-	$(call hiz_flat,flat_timing,flat_timing_bad) HIZ_CORNER=slow HIZ_MODE=func HIZ_SDC=$(HIZ_CHECKS)/bad/hiz_top_fast.sdc \
+	$(call hiz_flat,flat_timing,flat_timing_bad,slow) HIZ_MODE=func HIZ_SDC=$(HIZ_CHECKS)/bad/hiz_top_fast.sdc \
 	  > $(HIZ_CHECKS)/bad/flat_timing.out 2>&1; \
 	  $(call hiz_expect_failure,$(HIZ_CHECKS)/bad/flat_timing.out,^FAIL worst setup slack)
 

@@ -44,7 +44,8 @@ export SYNTH_ARGS = -noabc
 export HIZ_UTILIZATION = 0.52
 export HIZ_CHANNEL = 10.8
 export HIZ_CENTRE = 21.6
-export HIZ_SOUTH_BAND = 6.48
+export HIZ_SOUTH_BAND = 4.32
+export HIZ_ROW_GAP = 2.16
 export HIZ_NORTH_BAND = 4.32
 export DIE_AREA = 0 0 112.266 182.250
 export CORE_AREA = 1.080 1.080 111.186 181.170
@@ -68,10 +69,11 @@ export HOLD_SLACK_MARGIN = 10
 
 # clock tree
 include $(HIZ_ROOT)/flow/clock_tree.mk
-# the SRAMs get their own tree from the clock port, between the bank rows: clocked ahead of the registers,
-# they need no hold buffers on their inputs, and the register tree is left as the tree builder balanced it
+# the SRAMs get their own tree from the clock port, one half for each row at the height of its clock pins,
+# which lie at the top of the macros; drawn at one height between the rows, it clocked the north row
+# 96 ps after the south row and 116 ps after the earliest registers
 export HIZ_BLOCKS = fakeram_256x128 fakeram_256x64
-export HIZ_BLOCK_TREE_Y = 91.0
+export HIZ_BLOCK_TREE_Y =
 
 # routing layers
 export MIN_ROUTING_LAYER = M2

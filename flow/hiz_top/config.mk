@@ -81,10 +81,16 @@ export HOLD_SLACK_MARGIN = 10
 include $(HIZ_ROOT)/flow/clock_tree.mk
 export HIZ_BLOCKS = hiz_slice
 export HIZ_BLOCK_TREE_Y = 12.0
+export HIZ_BLOCK_VIEW = $(HIZ_SLICE_VIEWS)/hiz_slice_slow.lib
+# registers in groups by area, each on a tap of the trunk, delayed to one arrival in steps of about 20 ps
+export HIZ_CLOCK_GROUPS = 1
+export HIZ_PAD_STAGE = 20
+# SLVT cells with slack to spare go back to LVT after the repair that follows the tree
+export HIZ_SLVT_SHARE = 25
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
-# clock nets keep to M5 and above, whose resistance the tree was built for
-export MIN_CLK_ROUTING_LAYER = M5
+# clock nets keep to M6 and M7, with 62% of M5's resistance; on M5 the trunk's stages took 50 to 70 ps
+export MIN_CLK_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(HIZ_ROOT)/flow/scripts/grt_layers.tcl
 export MAX_ROUTING_LAYER = M7

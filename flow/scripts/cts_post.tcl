@@ -10,8 +10,9 @@ foreach entry $::hiz_macro_clocks {
   set best {}
   set best_distance 1e18
   foreach inst [$block getInsts] {
-    # where the tree builder splits macros from registers, the register tree's leaves carry _regs
-    if {![regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$inst getName] -> leaf_root] || $leaf_root ni [list $root_name ${root_name}_regs]} {
+    # where the tree builder splits macros from registers, the register tree's leaves carry _regs;
+    # with register groups, the leaves of every group's tree count
+    if {![regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$inst getName] -> leaf_root] || $leaf_root ni [list $root_name ${root_name}_regs {*}$::hiz_register_roots]} {
       continue
     }
     lassign [[$inst getFirstOutput] getAvgXY] found x y
@@ -47,59 +48,10 @@ foreach entry $::hiz_macro_clocks {
   incr count
 }
 
-# the blocks get a balanced tree of their own, drawn by hand since the tree builder balanced them against
-# the registers through their views and clocked them 480 ps late: a buffer chain from the clock port along
-# the strip to the middle of the row, then a buffer at the middle of each half, down to pairs of pins
-proc hiz_clock_buffer {name x y input} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HIZ_BLOCK_BUFFER)] $name]
-  set output [odb::dbNet_create $block clknet_[string range $name 7 end]]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $buffer setPlacementStatus PLACED
-  return $output
-}
-
-proc hiz_block_tree {pins input y level} {
-  set xs [lmap entry $pins {lindex $entry 1}]
-  set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-  set output [hiz_clock_buffer clkbuf_blocks_${level}_[incr ::hiz_block_buffers] $middle $y $input]
-  if {[llength $pins] <= 2} {
-    foreach entry $pins {
-      [lindex $entry 0] connect $output
-    }
-    return
-  }
-  set half [expr {[llength $pins] / 2}]
-  hiz_block_tree [lrange $pins 0 [expr {$half - 1}]] $output $y [expr {$level + 1}]
-  hiz_block_tree [lrange $pins $half end] $output $y [expr {$level + 1}]
-}
-
-set ::hiz_block_buffers 0
-if {[llength $::hiz_block_clocks]} {
-  set pins {}
-  foreach entry $::hiz_block_clocks {
-    set iterm [lindex $entry 0]
-    lassign [$iterm getAvgXY] found x y
-    lappend pins [list $iterm [ord::dbu_to_microns $x]]
-  }
-  set pins [lsort -real -index 1 $pins]
-  set xs [lmap entry $pins {lindex $entry 1}]
-  set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-
-  # repeaters from the port to the middle of the row
-  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-  set x [ord::dbu_to_microns [$port_box xMin]]
-  set y $::env(HIZ_BLOCK_TREE_Y)
-  set net [[$block findBTerm clk] getNet]
-  set steps [expr {max(1, int(ceil(($middle - $x) / $::env(HIZ_BLOCK_TREE_STEP))))}]
-  for {set step 0} {$step < $steps} {incr step} {
-    set net [hiz_clock_buffer clkbuf_blocks_trunk_$step [expr {$x + $step * ($middle - $x) / $steps}] $y $net]
-  }
-  hiz_block_tree $pins $net $y 0
-  puts "cts: [llength $pins] block clock pins on a tree of [expr {$steps + [llength $pins] - 1}] buffers"
+# the blocks' tree, unless the register groups drew it before the tree builder ran
+hiz_draw_block_tree
+if {[info exists ::env(HIZ_CLOCK_GROUPS)]} {
+  source [file join $::hiz_scripts clock_balance.tcl]
 }
 global_connect
 
@@ -108,5 +60,8 @@ set ::clock_tree_built 1
 read_sdc $::env(HIZ_SDC)
 estimate_parasitics -placement
 repair_timing_helper
+if {[info exists ::env(HIZ_SLVT_SHARE)]} {
+  source [file join $::hiz_scripts vt_recover.tcl]
+}
 detailed_placement
 check_placement -verbose

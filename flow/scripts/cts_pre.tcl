@@ -1,5 +1,8 @@
-# clock wires are estimated on M5, where the tree is routed, and not at the platform's 51 ohm/um
-set_wire_rc -clock -layer M5
+set ::hiz_scripts $::env(HIZ_ROOT)/flow/scripts
+source [file join $::hiz_scripts clock_blocks.tcl]
+
+# clock wires are estimated on the lowest clock layer, where the tree is routed, and not at the platform's 51 ohm/um
+set_wire_rc -clock -layer $::env(HIZ_CLOCK_LAYER)
 
 # the tree builder would put the SRAMs on a macro tree of their own, clocked well before the flops;
 # their clock pins come off here and join the register tree afterwards
@@ -26,3 +29,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cts: [llength $::hiz_macro_clocks] macro and [llength $::hiz_block_clocks] block clock pins held back from the tree"
+
+# the top's registers in groups, each with a tap on the blocks' trunk
+set ::hiz_register_roots {}
+if {[info exists ::env(HIZ_CLOCK_GROUPS)]} {
+  source [file join $::hiz_scripts clock_groups.tcl]
+}

@@ -53,7 +53,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains [concat $out $back]
 }
 
-# stitch: port, SI to the previous flop's QN, last QN to the port
+# stitch: port, SI to the previous flop's QN, last QN through a buffer to the port
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set port_bit [expr {$first_port + $chain}]
@@ -92,7 +93,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbNet_destroy $tied
     }
   }
-  $out_port connect $previous
+  # every port that switches gets a buffer; buffer_ports ran before the chains existed
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$port_bit"]
+  [$buffer findITerm A] connect $previous
+  set out_net [odb::dbNet_create $block "scan_out_net_$port_bit"]
+  [$buffer findITerm Y] connect $out_net
+  $out_port connect $out_net
+  set pin_box [[lindex [$out_port getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
 
   puts $listing "chain $chain $in_name $out_name [join $names]"
   puts [format "scan stitch: chain %d, %d flops, %s to %s" $chain [llength $names] $in_name $out_name]

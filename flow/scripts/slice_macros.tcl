@@ -35,8 +35,10 @@ set level1_width [microns [[$level1 getMaster] getWidth]]
 set level1_height [microns [[$level1 getMaster] getHeight]]
 
 # two rows of banks between the thin south band and the north band, banks 0 and 2 below 1 and 3
+# the rows stand apart by HIZ_ROW_GAP, since the north macros' lowest pins lie 0.048 um above their edge
+# and broke M4 spacing against the obstruction of the abutting south macros
 set south_row [snap_up [expr {$core_bottom + $::env(HIZ_SOUTH_BAND)}] $macro_grid]
-set north_row [expr {$south_row + $bank_height}]
+set north_row [expr {$south_row + $bank_height + $::env(HIZ_ROW_GAP)}]
 if {$north_row + $bank_height + $::env(HIZ_NORTH_BAND) > $core_top + 1e-6} {
   utl::error FLW 911 "slice macros: the core is too short for two bank rows and the bands"
 }

@@ -31,15 +31,15 @@ set bank_width [microns [$bank getWidth]]
 set bank_height [microns [$bank getHeight]]
 set core_width [snap_up [expr {4 * $bank_width + 2 * $::env(HIZ_CHANNEL) + $::env(HIZ_CENTRE)}] 0.054]
 set bank_y [snap_up [expr {$margin + $::env(HIZ_SOUTH_BAND)}] 2.16]
-set core_top [expr {$bank_y + 2 * $bank_height + $::env(HIZ_NORTH_BAND)}]
+set core_top [expr {$bank_y + 2 * $bank_height + $::env(HIZ_ROW_GAP) + $::env(HIZ_NORTH_BAND)}]
 set core_height [snap_up [expr {$core_top - $margin}] 0.27]
 
 # placeable area: rows left after the macros and their keep-outs
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 set level1 [$db findMaster fakeram_256x64]
-set bank_block [expr {(4 * $bank_width + 2 * $::env(HIZ_CHANNEL) + $::env(HIZ_CENTRE)) * (2 * $bank_height + 2 * $halo_y)}]
-set open_channels [expr {(2 * ($::env(HIZ_CHANNEL) - 2 * $halo_x) + $::env(HIZ_CENTRE) - 2 * $halo_x) * 2 * $bank_height}]
+set bank_block [expr {(4 * $bank_width + 2 * $::env(HIZ_CHANNEL) + $::env(HIZ_CENTRE)) * (2 * $bank_height + $::env(HIZ_ROW_GAP) + 2 * $halo_y)}]
+set open_channels [expr {(2 * ($::env(HIZ_CHANNEL) - 2 * $halo_x) + $::env(HIZ_CENTRE) - 2 * $halo_x) * (2 * $bank_height + $::env(HIZ_ROW_GAP))}]
 set level1_block [expr {([microns [$level1 getWidth]] + 2 * $halo_x) * ([microns [$level1 getHeight]] + $halo_y)}]
 set placeable [expr {$core_width * $core_height - $bank_block + $open_channels - $level1_block}]
 
