@@ -284,7 +284,9 @@ south             ``s_axi_*``, ``rst_n``, scan and test pins  every other pin, `
 southwest corner  ``clk``                                     none
 ================  ==========================================  =================================
 
-Inside a slice the eight level-0 macros stand in two rows of four columns.
+Inside a slice the eight level-0 macros stand in two rows of four columns,
+2.16 um apart, since the lowest read pins of the north macros lie 0.048 um
+above their edge and break M4 spacing against an abutting macro.
 Their pins face inward in pairs across two vertical channels, with the
 west macro of each pair mirrored, and the two halves of each bank face
 each other at the same height. A bank word therefore arrives in one
@@ -335,10 +337,11 @@ the slices' registers (their clock pins plus the insertion delay in the
 slice's view). The top's clock nets run on M6 and M7.
 
 Inside the slice the SRAM clock pins do not hang on the register tree
-but get a small tree of their own from the clock port, drawn between the
-bank rows, since on a leaf their 25 fF pins made them the latest sinks
-by about 80 ps. They are clocked about 90 ps ahead of the slice's
-registers, which the flat skew over every sink includes.
+but get a small tree of their own from the clock port, since on a leaf
+their 25 fF pins made them the latest sinks by about 80 ps. The pins lie
+at the top of each macro's west edge, so the tree has one half for each
+bank row, drawn at the height of its pins. The SRAMs are then the
+slice's latest sinks, at the late end of the registers' spread.
 
 =====================================  ==============
 Figure                                 Limit

@@ -25,6 +25,11 @@ top-cts-1      (none)   clock tree      -47.4   n/r       +10.0  n/a            
 slice-cts-1    f34de0b  clock tree      +103.3  0         n/r    n/a            n/a  2,411  slice-cts-1.rst
 top-grt-1      f34de0b  global route    -363    -546,875  -206   none           n/a  n/r    top-grt-1.rst, stopped
 slice-route-1  f34de0b  detailed route  -15.4   -15.4     +5.6   none           4    2,555  slice-route-1.rst
+top-cts-2      (none)   clock tree      n/r     n/r       n/r    n/a            n/a  n/r    top-cts-2.rst, trials
+slice-route-2  (none)   detailed route  +76.8   0         n/r    none           0    n/r    slice-route-2.rst
+slice-route-3  186bd0b  detailed route  +69.8   0         -0.07  none           0    2,418  slice-route-2.rst
+top-route-1    186bd0b  detailed route  -77.9   -905.6    -10.5  none           0    3,898  top-route-1.rst
+slice-route-4  (none)   detailed route  +40.3   0         -1.7   none           0    2,483  slice-route-2.rst
 =============  =======  ==============  ======  ========  =====  =============  ===  =====  ==================================
 
 n/a: the stage does not have the figure. n/r: not recorded by that run.
@@ -39,3 +44,15 @@ paths from the free scan enable, and the hold slack after repair, both
 with placement parasitics. slice-route-1 gives sign-off's own figures on
 the final layout (extracted parasitics, slow corner for setup, the worst
 hold over both corners).
+slice-route-2 gives the flow's final figures; it ran on the RTL of
+186bd0b with the earlier SRAM tree, uncommitted at the time.
+slice-route-3, -4 and top-route-1 give sign-off's own figures, like
+slice-route-1. slice-route-4 ran on the work that its record's commit
+lands (registers moved off branch nets of the tree). top-route-1 was
+placed against the views of slice-route-2, built from the tree on
+against those of slice-route-3, and merged and signed off with the GDS
+and views of slice-route-4.
+
+signoff.csv holds the main figures of the last recorded sign-off run of
+each level; ``signoff run ... --record`` writes it.
+

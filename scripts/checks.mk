@@ -10,10 +10,10 @@ CHECK_TOP_FLOORPLAN ?= $(call hiz_results,hiz_top)/2_floorplan.odb
 CHECK_SLICE_REPORT ?= $(HIZ_BUILD)/signoff/hiz_slice/report.json
 CHECK_TOP_REPORT ?= $(HIZ_BUILD)/signoff/hiz_top/report.json
 
-# final layouts take sign-off's extraction for each corner
+# final layouts take sign-off's netlists and its extraction for each corner
 ifeq ($(CHECK_STAGE),6_final)
-CHECK_SLICE_NETLIST ?= $(call hiz_results,hiz_slice)/6_final.v
-CHECK_TOP_NETLIST ?= $(call hiz_results,hiz_top)/6_final.v
+CHECK_SLICE_NETLIST ?= $(dir $(CHECK_SLICE_REPORT))layout/final.v
+CHECK_TOP_NETLIST ?= $(dir $(CHECK_TOP_REPORT))layout/final.v
 CHECK_SLICE_SPEF_slow ?= $(dir $(CHECK_SLICE_REPORT))parasitics/SS.spef
 CHECK_SLICE_SPEF_fast ?= $(dir $(CHECK_SLICE_REPORT))parasitics/FF.spef
 CHECK_TOP_SPEF_slow ?= $(dir $(CHECK_TOP_REPORT))parasitics/SS.spef

@@ -48,6 +48,46 @@ foreach entry $::hiz_macro_clocks {
   incr count
 }
 
+# registers that the tree builder left on a branch net beside its leaf buffers see that net's slow edge
+# (104 ps at the typical corner in the slice); each moves to the nearest leaf buffer on the branch
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaves {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      lappend leaves $inst
+    } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+      lappend sinks $iterm
+    }
+  }
+  if {![llength $leaves]} {
+    continue
+  }
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    set best_distance 1e18
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    puts "cts: [[$iterm getInst] getName] moved from branch [$net getName] to [$best getName]"
+  }
+}
+
 # the blocks' tree, unless the register groups drew it before the tree builder ran
 hiz_draw_block_tree
 if {[info exists ::env(HIZ_CLOCK_GROUPS)]} {

@@ -1,0 +1,38 @@
+name,figure,value
+hiz_slice,bench_block_query_rate,1
+hiz_slice,bench_block_query_rate_with_updates,0.98
+hiz_slice,bench_box_rate,1
+hiz_slice,bench_cycles,14305
+hiz_slice,bench_fallback_share,0.503
+hiz_slice,bench_update_interval,16
+hiz_slice,cell_area_um2,2482.48
+hiz_slice,core_area_um2,19829
+hiz_slice,die_area_um2,20460.5
+hiz_slice,excepted_endpoints,0
+hiz_slice,exceptions,2
+hiz_slice,hold_slack_ns,-0.00171
+hiz_slice,period_ns,1.0416
+hiz_slice,power_mw,80.102
+hiz_slice,setup_slack_ns,0.040283
+hiz_slice,synth_cells,18167
+hiz_slice,timed_endpoints,9852
+hiz_slice,wire_length_um,260727
+hiz_top,bench_block_query_rate,1
+hiz_top,bench_block_query_rate_with_updates,0.98
+hiz_top,bench_box_rate,1
+hiz_top,bench_cycles,14305
+hiz_top,bench_fallback_share,0.503
+hiz_top,bench_update_interval,16
+hiz_top,cell_area_um2,3897.85
+hiz_top,core_area_um2,110725
+hiz_top,die_area_um2,112318
+hiz_top,excepted_endpoints,48
+hiz_top,exceptions,7
+hiz_top,hold_slack_ns,-0.010503
+hiz_top,max_delays_ns,13.1248
+hiz_top,period_ns,1.0416
+hiz_top,power_mw,34.1543
+hiz_top,setup_slack_ns,-0.077878
+hiz_top,synth_cells,28319
+hiz_top,timed_endpoints,15348
+hiz_top,wire_length_um,308588

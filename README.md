@@ -9,40 +9,48 @@ ASAP7 at 960 MHz as a top `hiz_top` with four placements of one hardened
 slice `hiz_slice` and 39 SRAM macros, and is to be raised to 1.0 GHz by a
 timing ECO.
 
-![slice routed](runs/img/slice-route-1.png)
+![top routed](runs/img/top-route-1.png)
 
-The design is **not signed off**. The slice is routed to GDS with 4
-spacing violations and one setup path 15.4 ps short (slice-route-1); the
-top has been taken through scan stitching, its clock tree and a global
-route without overflow, and its register clock tree must be rebuilt
-before it is routed. Neither level has had a full `signoff run` yet
-(see below).
+The design is **not signed off**. Both levels are routed to GDS without
+a routing violation and have had a full `signoff run` in both modes
+(slice-route-4, top-route-1). Every check that fails stands in
+signoff/pending with its figure: at the slice, hold by 1.7 ps on one
+endpoint, slew by at most 10 ps on 11 pins and 14 port registers off the
+clock mean; at the top, setup by 77.9 ps and hold by 10.5 ps inside the
+level-2 combiner, slew on 78 of its pins, and static IR drop of 2.2%
+against 1.0%. The flat clock skew (140.7 ps against 100 ps) and the
+starting utilization and outline are open too. The figures below come
+from the runs named, made at commit 186bd0b and at the commit that
+records slice-route-4 and top-route-1.
 
 ## Targets and results
 
-Figures come from the runs named, at the commit given (see runs/).
-"This commit" means the checkout that this README belongs to.
+Figures come from the runs named (see runs/). Slack and slew are
+sign-off's, on its own extraction.
 
-| Target | Specified | Measured | Run, commit | State |
+| Target | Specified | Measured | Run | State |
 |---|---|---|---|---|
-| core clock, slice | 960 MHz, setup slack >= 0 | -15.4 ps at func/SS on one of 4,882 endpoints, hold met (sign-off timing of the routed slice) | slice-route-1, f34de0b | open: bank-select fan-out to the pairs |
-| core clock, top | 960 MHz, setup slack >= 0 | -363 ps and hold -206 ps at global route (no overflow), from the spread of the register clock tree | top-grt-1, f34de0b | open: not routed |
+| core clock, slice | 960 MHz, slack >= 0 | setup +40.3 ps at func/SS; hold -1.7 ps at FF on one of 4,886 endpoints | slice-route-4 | open (signoff/pending) |
+| core clock, top | 960 MHz, slack >= 0 | setup -77.9 ps on 20 of 7,559 endpoints, hold -10.5 ps on 67, all in `u_combiner` | top-route-1 | open (signoff/pending) |
 | ECO revision | 1.0 GHz | not started | | open |
 | boxes decided at the coarse levels | >= 1.0 per cycle | 1.000 | bench workload, this commit | met in the bench |
 | block queries per slice | >= 1.0 per cycle | 1.000 (0.980 with updates) | bench workload, this commit | met in the bench |
 | new-block update interval | <= 16 cycles | 16 | bench workload, this commit | met in the bench |
 | update to the coarse levels | <= 15 cycles from the slice port | 13 (level 4 written in cycle 12) | slice cycle model, make model | met in the model |
-| insertion delay, skew | <= 595 ps, <= 100 ps flat | not measured on a final layout; the top's register tree spread its leaves over about 190 ps with placement parasitics | top-cts-1 | open |
-| SLVT share | <= 28% of cells | slice 20.2% (routed, scripts/slvt_share.tcl), top 31.6% at synthesis | slice-route-1, f34de0b; synthesis of a934c15 | open at the top |
-| slice starting utilization | 52% | 28.9% at the floorplan, 29.0% routed (scripts/utilization.tcl) | slice-grt-6, slice-route-1 | open (signoff/pending) |
-| outline | about 3:1 | 525.9 x 213.6 um, 2.46:1 | floorplan of f34de0b | open (signoff/pending) |
-| channels between slices | <= 12 um | 10.85 um | floorplan of f34de0b | met |
-| routing layers | slice M1-M6, top M1-M7 | slice routed on M2-M6 | slice-route-1 | met at the slice |
-| scan | every flop on a chain, chains of about 1,000 at most | slice 8 chains of 231 and 232, shift simulated on the routed netlist; top 8 chains of 421 to 425 stitched | slice-route-1; top-grt-1 | met at the slice; 12 top synchronisers off the chains |
-| static IR drop | <= 3% per rail (2.0% slice, 1.0% top) | not measured | | open |
-| coverage | 90% of lines and branches | 100% (755/755 lines, 350/350 branches) | signoff --only coverage, a934c15 | met |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | signoff --only mutants, a934c15 | met |
-| cells | slice 27,000, top 18,000 (estimates) | slice 18,278, top 28,319 at synthesis | synthesis of a934c15 | recorded |
+| insertion delay | <= 595 ps, flat | 579.7 ps at the slow corner (scripts/clock_tree.tcl) | top-route-1 | met |
+| skew | <= 100 ps, flat | 140.7 ps at the slow corner, 126.5 ps at the fast corner | top-route-1 | open (signoff/pending) |
+| port registers near the clock mean | sign-off's clocks check | top pass (16 of 16); slice 14 of 807 registers up to 68 ps off against 52 ps | top-route-1, slice-route-4 | open at the slice |
+| SLVT share | <= 28% of cells | slice 18.6% of 20,131, top 22.7% of 31,383, 19.8% of 111,907 over the hierarchy (scripts/slvt_share.tcl) | slice-route-4, top-route-1 | met |
+| slice starting utilization | 52% | 28.9% at the floorplan (scripts/utilization.tcl) | slice-route-4 | open (signoff/pending) |
+| outline | about 3:1 | 525.9 x 213.6 um, 2.46:1 | top-route-1 | open (signoff/pending) |
+| channels between slices | <= 12 um | 10.854 um (scripts/channel_width.tcl) | top-route-1 | met |
+| routing layers | slice M1-M6, top M1-M7 | slice routed on M2-M6, top on M2-M7; no violation after detailed routing | slice-route-4, top-route-1 | met |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels | slice-route-4, top-route-1 | met |
+| scan | every flop on a chain | 8 chains of 231 and 232 in the slice, 8 of 424 and 425 at the top; shift simulated through every chain of both final netlists | slice-route-4, top-route-1 | met; 12 top synchronisers off the chains |
+| static IR drop | <= 3% per rail (2.0% slice, 1.0% top) | slice 1.03%, top 2.49%, sum 3.53% of 0.63 V on VDD (scripts/ir_sum.py) | slice-route-4, top-route-1 | open at the top (signoff/pending) |
+| coverage | 90% of lines and branches | sign-off's coverage check passes at both levels; 755 of 755 lines and 350 of 350 branches at a934c15 | slice-route-4, top-route-1 | met |
+| mutants | 85% of 30, 70% of 20 in control | pass at both levels | signoff mutants, slice-route-4, top-route-1 | met |
+| cells | slice 27,000, top 18,000 (estimates) | slice 18,167 and top 28,319 at synthesis; 20,131 and 31,383 routed, 111,907 in all | slice-route-4, top-route-1 | recorded |
 
 `QUERY_DEPTH` is 24, the setting within the accepted 8 to 24 that comes
 nearest the slice estimate (runs/synthesis-1.rst).
@@ -52,32 +60,36 @@ nearest the slice estimate (runs/synthesis-1.rst).
 Closed: the specification (doc/), the Murphi models of the ordering
 rules, the full RTL of both levels, the testbench with its twelve runs,
 constraints for the functional and scan-shift modes at both levels, scan
-chains stitched by location (8 in the slice, 8 of the top's own), the
-slice's floorplan to a global route without overflow, and the project's
-own checks (scripts/), each seen to fail on a bad input.
+chains stitched by location with a buffer on every `scan_out` port,
+both levels routed to GDS, the top's register clock tree in groups
+balanced to the slices (runs/top-cts-2.rst), and the project's own
+checks (scripts/), each seen to fail on a bad input. Sign-off passes at
+the slice 25 of its checks (DRC, LVS, equivalence, the RTL check, gate
+simulation, power and IR among them) and at the top 24.
 
-Open, each listed in signoff/pending or in runs/: the slice's starting
-utilization and the die's aspect ratio, the slice's 4 M4 spacing
-violations where its bank rows abut, its one setup path and 13 slew
-misses on the pairs' bank select, unbuffered `scan_out` ports, the
-top's detailed routing and GDS, the top's register clock tree (its spread and a flat insertion
-delay that will exceed 595 ps), power and IR drop, and every sign-off
-check beyond lock, design, bench, coverage and mutants. On the routed slice, sign-off ran only its placement, macros, grid,
-routing, antenna, parasitics, corners, clocks, slack and electrical
-checks (runs/slice-route-1.rst), and of the own checks the scan shift,
-SLVT share and utilization; the flat clock-tree and timing checks, the
-IR sum and the reset simulation on final netlists need the top's final
-layout. No RTL commit is yet proposed for freeze.
+Open, each listed in signoff/pending with its figure: the slice's hold,
+slew and port-register misses; the top's combiner timing and slew,
+which come from its registers spreading out of the 42 um top region into
+the north band and the first channel; the top's IR drop at the west
+queue macro; the flat skew, most of which is each slice's own spread
+with its SRAMs latest; the slice's starting utilization and the die's
+aspect ratio. These are the work for the first timing ECO on the routed
+databases and for the next floorplan and clock changes. The 1.0 GHz ECO
+revision has not started, and no RTL commit is yet proposed for freeze.
 
 Known weaknesses, not yet mended:
 
-- Hold repair after global routing of the slice needed about 1,400
-  buffers for up to 136 ps: the clock skew read with global-route
-  parasitics is far larger than the tree builder's own estimate.
+- The slice's runs do not repeat across thread counts: slice-route-4
+  (six threads) needed 952 hold buffers at global route where
+  slice-route-3 (eight) needed 107, and its port registers spread
+  further.
+- The top's groups are balanced at the slow corner only, with delay
+  buffers after each tap (up to 16 in a row), so at the fast corner the
+  group means spread over about 45 ps instead of 17 ps.
 - The twelve reset synchroniser flops of the top (set asynchronously)
   have no scan twin and are off the chains; nothing else is.
 - A clear waits for the result port once more than 32 descending boxes
-  per slice are outstanding (doc/integration.rst, section Clear).
+  per slice are outstanding (Integration notes, section Clear).
 - `s_axi_aclk` is `clk` behind a clock gate, so its duty cycle is 25%.
 - `read_slang` elaborated a variable part-select inside an `always`
   block differently from the RTL simulation. `hiz_bank_rmw` uses
