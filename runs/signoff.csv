@@ -31,7 +31,7 @@ hiz_top,exceptions,7
 hiz_top,hold_slack_ns,-0.010503
 hiz_top,max_delays_ns,13.1248
 hiz_top,period_ns,1.0416
-hiz_top,power_mw,34.1543
+hiz_top,power_mw,354.562
 hiz_top,setup_slack_ns,-0.077878
 hiz_top,synth_cells,28319
 hiz_top,timed_endpoints,15348

@@ -43,7 +43,14 @@ ir             2.24% on VDD and 2.16% on VSS against the top's 1.0%, at
 structure      ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are constant and
                32 AXI inputs unread, as the interface specifies; now
                listed with their reasons
+levels         the slice's own run did not pass
+drc, lvs       pass
 =============  =============================================================
+
+A second run (reports/top-signoff-2.txt), after the structure entries
+and the pending rows of commit 26d834c, ended ``SIGNOFF OPEN``: 25
+checks passed, and ir, slack, electrical and levels are open, each on
+the pending list. Its DRC took 53 minutes with six jobs.
 
 The combiner's registers sit partly in the north band above
 ``u_slice0`` and in the first channel, since the 42 um top region holds

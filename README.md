@@ -13,8 +13,8 @@ timing ECO.
 
 The design is **not signed off**. Both levels are routed to GDS without
 a routing violation and have had a full `signoff run` in both modes
-(slice-route-4, top-route-1). Every check that fails stands in
-signoff/pending with its figure: at the slice, hold by 1.7 ps on one
+(slice-route-4, top-route-1), and both end `SIGNOFF OPEN`: every check
+that fails stands in signoff/pending with its figure: at the slice, hold by 1.7 ps on one
 endpoint, slew by at most 10 ps on 11 pins and 14 port registers off the
 clock mean; at the top, setup by 77.9 ps and hold by 10.5 ps inside the
 level-2 combiner, slew on 78 of its pins, and static IR drop of 2.2%
@@ -65,7 +65,8 @@ both levels routed to GDS, the top's register clock tree in groups
 balanced to the slices (runs/top-cts-2.rst), and the project's own
 checks (scripts/), each seen to fail on a bad input. Sign-off passes at
 the slice 25 of its checks (DRC, LVS, equivalence, the RTL check, gate
-simulation, power and IR among them) and at the top 24.
+simulation, power and IR among them) and at the top 25 (its clocks
+check included).
 
 Open, each listed in signoff/pending with its figure: the slice's hold,
 slew and port-register misses; the top's combiner timing and slew,
