@@ -4,10 +4,10 @@ SHELL := /bin/bash
 # sign-off runs at the flow's thread count
 JOBS = $(HIZ_CORES)
 SLICE_RESULTS := build/hiz_slice/results/asap7/hiz_slice/base
+SLICE_LAYOUT := build/hiz_slice/results/asap7/hiz_slice/$(HIZ_SLICE_LAYOUT)
 TOP_RESULTS := build/hiz_top/results/asap7/hiz_top/base
 
 include flow/flow.mk
-include flow/eco.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/scan.mk
@@ -42,7 +42,7 @@ ci: function ci-flow
 # IR-drop feed points from the final layouts: the top's M7 straps where they cross the slices' M6 straps,
 # and the chip grid's horizontal straps, taken as a 21.6 um pitch, where they cross the top's M7 straps
 power-sources:
-	$(call hiz_run,hiz_slice,$(HIZ_ROOT)/scripts/power_sources.tcl,power_sources) HIZ_ODB=$(SLICE_RESULTS)/6_final.odb \
+	$(call hiz_run,hiz_slice,$(HIZ_ROOT)/scripts/power_sources.tcl,power_sources) HIZ_ODB=$(SLICE_LAYOUT)/6_final.odb \
 	  HIZ_FEED_LAYER=M6 HIZ_FEED_PITCH=10.8 HIZ_FEED_OFFSET=2.0 HIZ_FEED_FILE=$(HIZ_ROOT)/signoff/hiz_slice.sources.toml
 	$(call hiz_run,hiz_top,$(HIZ_ROOT)/scripts/power_sources.tcl,power_sources) HIZ_ODB=$(TOP_RESULTS)/6_final.odb \
 	  HIZ_FEED_LAYER=M7 HIZ_FEED_PITCH=21.6 HIZ_FEED_OFFSET=10.8 HIZ_FEED_FILE=$(HIZ_ROOT)/signoff/hiz_top.sources.toml
@@ -52,7 +52,7 @@ SIGNOFF_CHECKS := signoff-slice signoff-top scan-shift-slice scan-shift-top scan
 
 signoff-layout:
 	rm -rf build/hiz_slice build/hiz_top build/signoff
-	$(MAKE) slice-final
+	$(MAKE) slice-closure
 	$(MAKE) slice-views
 	$(MAKE) top-final
 	$(MAKE) power-sources

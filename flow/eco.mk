@@ -1,33 +1,54 @@
 # timing ECO round on a routed level, written as a variant of its own beside base
 ECO_VARIANT ?= eco1
-ECO_FROM ?= base
 ECO_REPAIRS ?= design setup hold
 # touched: reroute the changed nets, and every net only if that leaves violations; all: every net at once
 ECO_ROUTE ?= touched
 # each round may change at most this share of the level's instances, in percent
 ECO_LIMIT ?= 4
+# core clock period of the revision, in ps; the 1.0 GHz revision's rounds give 1000
+ECO_PERIOD ?=
 
 hiz_variant = $(HIZ_BUILD)/$(1)/results/asap7/$(1)/$(2)
 
-# start database, sign-off's extraction of it and the constraints, by level unless given
-eco_start = $(or $(ECO_START),$(call hiz_variant,$(1),$(ECO_FROM))/6_final.odb)
+# start database, sign-off's extraction of it and the constraints, by level unless given;
+# a round starts from the signed-off layout of its level unless ECO_FROM names another variant
+eco_from_hiz_slice = $(HIZ_SLICE_LAYOUT)
+eco_from_hiz_top = base
+eco_start = $(or $(ECO_START),$(call hiz_variant,$(1),$(or $(ECO_FROM),$(eco_from_$(1))))/6_final.odb)
 eco_parasitics = $(or $(ECO_PARASITICS),$(HIZ_BUILD)/signoff/$(1)/parasitics)
 eco_sdc = $(or $(ECO_SDC),$(HIZ_ROOT)/flow/sdc/$(1).sdc)
 
 # the slice views and GDS that the top reads, from the slice's own round when one is named
-ECO_SLICE_VARIANT ?= base
-ECO_SLICE_VIEWS = $(if $(filter base,$(ECO_SLICE_VARIANT)),$(HIZ_SLICE_VIEWS),$(HIZ_BUILD)/hiz_slice/views_$(ECO_SLICE_VARIANT))
+ECO_SLICE_VARIANT ?= $(HIZ_SLICE_LAYOUT)
+ECO_SLICE_VIEWS = $(if $(filter $(HIZ_SLICE_LAYOUT),$(ECO_SLICE_VARIANT)),$(HIZ_SLICE_VIEWS),$(HIZ_BUILD)/hiz_slice/views_$(ECO_SLICE_VARIANT))
 eco_top_slice = HIZ_SLICE_VIEWS=$(ECO_SLICE_VIEWS) \
   ADDITIONAL_GDS=$(call hiz_variant,hiz_slice,$(ECO_SLICE_VARIANT))/6_final.gds
 
 # the round in one openroad session, then the flow's own final report, netlist, DEF and GDS
-eco_round = $(call hiz_run,$(1),$(HIZ_ROOT)/flow/scripts/eco.tcl,eco) FLOW_VARIANT=$(ECO_VARIANT) $(2) \
+eco_clock = $(if $(ECO_PERIOD),HIZ_CLOCK_PERIOD=$(ECO_PERIOD))
+eco_round = $(call hiz_run,$(1),$(HIZ_ROOT)/flow/scripts/eco.tcl,eco) FLOW_VARIANT=$(ECO_VARIANT) $(2) $(eco_clock) \
     HIZ_ECO_START=$(call eco_start,$(1)) HIZ_ECO_PARASITICS=$(call eco_parasitics,$(1)) \
     HIZ_ECO_SDC=$(call eco_sdc,$(1)) HIZ_ECO_REPAIRS='$(ECO_REPAIRS)' HIZ_ECO_LIMIT=$(ECO_LIMIT) HIZ_ECO_ROUTE=$(ECO_ROUTE) && \
   cp $(call hiz_variant,$(1),$(ECO_VARIANT))/6_1_fill.sdc $(call hiz_variant,$(1),$(ECO_VARIANT))/6_final.sdc && \
-  $(call hiz_orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) $(2) do-6_report do-gds
+  $(call hiz_orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) $(2) $(eco_clock) do-6_report do-gds
 
-.PHONY: slice-eco slice-eco-views top-eco eco-count eco-count-bad
+.PHONY: slice-closure slice-eco slice-eco-views top-eco eco-count eco-count-bad
+
+# the base revision's closing round: sign-off's extraction of the routed slice, then a round on it for the
+# last hold misses, which only the routed clock wires show (runs/slice-closure-1.rst)
+slice_start_signoff = $(HIZ_BUILD)/signoff/hiz_slice.start
+slice_closure_args = root=$(HIZ_ROOT) label='hiz_slice closing round' stamp=$(hiz_slice_final)/6_final.stamp \
+  result='$(addprefix $(hiz_slice_final)/,6_final.odb 6_final.gds 6_final.spef 6_final.v)' \
+  previous=$(call hiz_stamp,hiz_slice,final) later=$(HIZ_SLICE_VIEWS)/hiz_slice.stamp \
+  config=$(HIZ_ROOT)/flow/hiz_slice/config.mk variables='SDC_FILE PRE_GLOBAL_ROUTE_TCL' \
+  inputs='$(HIZ_ROOT)/flow/scripts/eco.tcl $(HIZ_ROOT)/scripts/eco_changes.tcl' \
+  $(hiz_settings) setting=ECO_REPAIRS='design setup hold' setting=ECO_LIMIT=$(ECO_LIMIT) setting=ECO_ROUTE=all
+
+slice-closure: slice-final
+	$(call hiz_staged,$(hiz_slice_final)/6_final.stamp,$(slice_closure_args), \
+	  cd $(HIZ_ROOT) && signoff run signoff/hiz_slice.toml -D layout=base --only parasitics -j $(HIZ_CORES) --out $(slice_start_signoff) && \
+	  $(MAKE) --no-print-directory -f $(HIZ_ROOT)/flow/flow.mk slice-eco ECO_VARIANT=$(HIZ_SLICE_LAYOUT) ECO_FROM=base \
+	    ECO_REPAIRS='design setup hold' ECO_ROUTE=all ECO_PARASITICS=$(slice_start_signoff)/parasitics)
 
 slice-eco:
 	$(call eco_round,hiz_slice)

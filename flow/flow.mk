@@ -12,13 +12,18 @@ HIZ_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # the slice's abstract, which the top reads as a macro
 HIZ_SLICE_VIEWS := $(HIZ_BUILD)/hiz_slice/views
 
+# the slice layout that is signed off and that the top places: the closing ECO round on the routed slice
+HIZ_SLICE_LAYOUT := closure
+hiz_slice_final = $(HIZ_BUILD)/hiz_slice/results/asap7/hiz_slice/$(HIZ_SLICE_LAYOUT)
+
 hiz_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(HIZ_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(HIZ_BUILD)/$(1) \
   NUM_CORES=$(HIZ_CORES) \
   DONT_USE_CELLS='$(HIZ_DONT_USE)' \
-  HIZ_SLICE_VIEWS=$(HIZ_SLICE_VIEWS)
+  HIZ_SLICE_VIEWS=$(HIZ_SLICE_VIEWS) \
+  HIZ_SLICE_GDS=$(hiz_slice_final)/6_final.gds
 
 hiz_results = $(HIZ_BUILD)/$(1)/results/asap7/$(1)/base
 
@@ -26,6 +31,7 @@ hiz_results = $(HIZ_BUILD)/$(1)/results/asap7/$(1)/base
 hiz_run = $(call hiz_orfs,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3)
 
 include $(HIZ_ROOT)/flow/stages.mk
+include $(HIZ_ROOT)/flow/eco.mk
 
 .PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-grt slice-route slice-final \
   slice-ci slice-check slice-check-bad slice-outline slice-report slice-views slice-clean \
@@ -79,11 +85,12 @@ slice-ci: slice-gp
 slice-report:
 	$(call hiz_run,hiz_slice,$(HIZ_ROOT)/flow/scripts/report_place.tcl,report_place) HIZ_STAGE=$(or $(HIZ_STAGE),3_place)
 
-# abstract for the top, one corner a session; from the routed slice with its parasitics unless a stage is named
+# abstract for the top, one corner a session; from the closing round's layout with its parasitics unless
+# a stage of the flow is named
 hiz_views_write = for corner in slow fast typical; do \
   $(call hiz_run,hiz_slice,$(HIZ_ROOT)/flow/scripts/slice_views.tcl,slice_views_$$corner) \
-    HIZ_STAGE=$(hiz_views_stage) HIZ_CORNER=$$corner HIZ_VIEWS=$(HIZ_SLICE_VIEWS) \
-    $(if $(HIZ_STAGE),,HIZ_SPEF=$(call hiz_results,hiz_slice)/6_final.spef) || exit 1; \
+    FLOW_VARIANT=$(hiz_views_variant) HIZ_STAGE=$(hiz_views_stage) HIZ_CORNER=$$corner HIZ_VIEWS=$(HIZ_SLICE_VIEWS) \
+    $(if $(HIZ_STAGE),,HIZ_SPEF=$(hiz_slice_final)/6_final.spef) || exit 1; \
   done
 
 slice-views:
@@ -93,7 +100,7 @@ slice-clean:
 	rm -rf $(HIZ_BUILD)/hiz_slice
 
 $(HIZ_SLICE_VIEWS)/hiz_slice_slow.lib:
-	$(MAKE) -f $(HIZ_ROOT)/flow/flow.mk slice-final slice-views
+	$(MAKE) -f $(HIZ_ROOT)/flow/flow.mk slice-closure slice-views
 
 # top, against the slice views and GDS present at each stage
 top-synth: $(HIZ_SLICE_VIEWS)/hiz_slice_slow.lib

@@ -27,7 +27,7 @@ hiz_do_final := do-finish do-gds
 hiz_hooks = $(foreach step,$(1),PRE_$(step)_TCL POST_$(step)_TCL)
 hiz_reads_synth := VERILOG_FILES SDC_FILE SYNTH_CANONICALIZE_TCL $(call hiz_hooks,SYNTH)
 hiz_reads_floorplan := FOOTPRINT FOOTPRINT_TCL IO_CONSTRAINTS MACRO_PLACEMENT MACRO_PLACEMENT_TCL PDN_TCL FASTROUTE_TCL \
-  $(call hiz_hooks,FLOORPLAN MACRO_PLACE PDN)
+  $(call hiz_hooks,FLOORPLAN MACRO_PLACE TAPCELL PDN)
 hiz_reads_gp := $(call hiz_hooks,GLOBAL_PLACE_SKIP_IO IO_PLACEMENT GLOBAL_PLACE)
 hiz_reads_place := $(call hiz_hooks,RESIZE DETAIL_PLACE)
 hiz_reads_cts := $(call hiz_hooks,CTS)
@@ -38,12 +38,12 @@ hiz_reads_final := $(call hiz_hooks,DENSITY_FILL FINAL_REPORT)
 # synthesis also reads the whole level folder, so any edit of config.mk redoes the level
 hiz_folder_files = $(wildcard $(HIZ_ROOT)/flow/$(1)/*) $(HIZ_ROOT)/flow/clock_tree.mk
 
-# a redone slice stage also renews the views, which may come from any stage
-hiz_later_hiz_slice = $(HIZ_SLICE_VIEWS)/hiz_slice.stamp
+# a redone slice stage also renews the closing round and the views, which may come from any stage
+hiz_later_hiz_slice = $(hiz_slice_final)/6_final.stamp $(HIZ_SLICE_VIEWS)/hiz_slice.stamp
 
 # the slice run that the top is built against, compared by content at every top stage
 hiz_slice_files = $(HIZ_SLICE_VIEWS)/hiz_slice.stamp $(HIZ_SLICE_VIEWS)/hiz_slice.lef \
-  $(addprefix $(HIZ_SLICE_VIEWS)/hiz_slice_,slow.lib fast.lib typical.lib) $(call hiz_results,hiz_slice)/6_final.gds
+  $(addprefix $(HIZ_SLICE_VIEWS)/hiz_slice_,slow.lib fast.lib typical.lib) $(hiz_slice_final)/6_final.gds
 
 hiz_before = $(if $(filter $(1),$(word 2,$(2))),$(firstword $(2)),$(if $(word 2,$(2)),$(call hiz_before,$(1),$(wordlist 2,99,$(2)))))
 hiz_after = $(if $(2),$(if $(filter $(1),$(firstword $(2))),$(wordlist 2,99,$(2)),$(call hiz_after,$(1),$(wordlist 2,99,$(2)))))
@@ -70,10 +70,12 @@ hiz_stage = $(call hiz_staged,$(call hiz_stamp,$(1),$(2)),$(call hiz_stage_args,
 
 # the views are stamped like a stage, so that the top's stamps name the slice run that they came from
 hiz_views_stage = $(or $(HIZ_STAGE),6_final)
+hiz_views_variant = $(if $(HIZ_STAGE),base,$(HIZ_SLICE_LAYOUT))
 hiz_views_args = root=$(HIZ_ROOT) label='hiz_slice views' stamp=$(HIZ_SLICE_VIEWS)/hiz_slice.stamp \
-  result='$(filter-out %.stamp %.gds,$(hiz_slice_files))' previous=$(call hiz_results,hiz_slice)/$(hiz_views_stage).stamp \
+  result='$(filter-out %.stamp %.gds,$(hiz_slice_files))' \
+  previous=$(HIZ_BUILD)/hiz_slice/results/asap7/hiz_slice/$(hiz_views_variant)/$(hiz_views_stage).stamp \
   config=$(HIZ_ROOT)/flow/hiz_slice/config.mk variables=SDC_FILE inputs=$(HIZ_ROOT)/flow/scripts/slice_views.tcl \
-  $(hiz_settings) setting=HIZ_SPEF=$(if $(HIZ_STAGE),none,6_final.spef)
+  $(hiz_settings) setting=HIZ_SPEF=$(if $(HIZ_STAGE),none,$(HIZ_SLICE_LAYOUT)/6_final.spef)
 
 # refuse a top stage built against other slice views or GDS than the present ones
 hiz_slice_match = $(HIZ_STAGE_SH) match label='hiz_top $(1)' stamp=$(call hiz_results,hiz_top)/$(1).stamp slice='$(hiz_slice_files)'

@@ -3,7 +3,7 @@ HIZ_CHECK_CORES := $(HIZ_CORES)
 
 # final layouts by default, or a placed or clock-tree stage through check-views
 CHECK_STAGE ?= 6_final
-CHECK_SLICE_ODB ?= $(call hiz_results,hiz_slice)/$(CHECK_STAGE).odb
+CHECK_SLICE_ODB ?= $(if $(filter 6_final,$(CHECK_STAGE)),$(hiz_slice_final),$(call hiz_results,hiz_slice))/$(CHECK_STAGE).odb
 CHECK_TOP_ODB ?= $(call hiz_results,hiz_top)/$(CHECK_STAGE).odb
 CHECK_SLICE_FLOORPLAN ?= $(call hiz_results,hiz_slice)/2_floorplan.odb
 CHECK_TOP_FLOORPLAN ?= $(call hiz_results,hiz_top)/2_floorplan.odb
@@ -122,7 +122,7 @@ flat-timing:
 # the core clock at three times its frequency
 flat-timing-bad:
 	mkdir -p $(HIZ_CHECKS)/bad
-	sed 's/-period 1041.6 /-period 347.2 /' $(HIZ_ROOT)/flow/sdc/hiz_top.sdc > $(HIZ_CHECKS)/bad/hiz_top_fast.sdc
+	sed 's/^set clk_period 1041.6$$/set clk_period 347.2/' $(HIZ_ROOT)/flow/sdc/hiz_top.sdc > $(HIZ_CHECKS)/bad/hiz_top_fast.sdc
 	! cmp -s $(HIZ_ROOT)/flow/sdc/hiz_top.sdc $(HIZ_CHECKS)/bad/hiz_top_fast.sdc
 	$(call hiz_flat,flat_timing,flat_timing_bad,slow) HIZ_MODE=func HIZ_SDC=$(HIZ_CHECKS)/bad/hiz_top_fast.sdc \
 	  > $(HIZ_CHECKS)/bad/flat_timing.out 2>&1; \

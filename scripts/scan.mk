@@ -4,8 +4,9 @@ SCAN_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 SCAN_THREADS ?= 4
 
 SCAN_VARIANT ?= base
-SCAN_SLICE_NETLIST ?= $(SCAN_ROOT)/build/hiz_slice/results/asap7/hiz_slice/$(SCAN_VARIANT)/6_final.v
-SCAN_SLICE_CHAINS ?= $(dir $(SCAN_SLICE_NETLIST))scan_chains.txt
+SCAN_SLICE_VARIANT ?= closure
+SCAN_SLICE_NETLIST ?= $(SCAN_ROOT)/build/hiz_slice/results/asap7/hiz_slice/$(SCAN_SLICE_VARIANT)/6_final.v
+SCAN_SLICE_CHAINS ?= $(SCAN_ROOT)/build/hiz_slice/results/asap7/hiz_slice/base/scan_chains.txt
 SCAN_TOP_NETLIST ?= $(SCAN_ROOT)/build/hiz_top/results/asap7/hiz_top/$(SCAN_VARIANT)/6_final.v
 SCAN_TOP_CHAINS ?= $(dir $(SCAN_TOP_NETLIST))scan_chains.txt
 

@@ -1,8 +1,13 @@
 source /opt/signoff/sdc.tcl
 
-# core clock
-create_clock -name clk -period 1041.6 [get_ports clk]
-set_clock_uncertainty -setup 31.3 [get_clocks clk]
+# core clock, 960 MHz; the 1.0 GHz ECO revision sets HIZ_CLOCK_PERIOD to 1000
+set clk_period 1041.6
+if {[info exists ::env(HIZ_CLOCK_PERIOD)]} {
+  set clk_period $::env(HIZ_CLOCK_PERIOD)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+# setup uncertainty is 3% of the period, rounded up to 0.1 ps
+set_clock_uncertainty -setup [expr {ceil(0.3 * $clk_period) / 10.0}] [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # on-chip variation

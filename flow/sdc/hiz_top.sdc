@@ -1,8 +1,13 @@
 source /opt/signoff/sdc.tcl
 
-# core clock
-create_clock -name clk -period 1041.6 [get_ports clk]
-set_clock_uncertainty -setup 31.3 [get_clocks clk]
+# core clock, 960 MHz; the 1.0 GHz ECO revision sets HIZ_CLOCK_PERIOD to 1000
+set clk_period 1041.6
+if {[info exists ::env(HIZ_CLOCK_PERIOD)]} {
+  set clk_period $::env(HIZ_CLOCK_PERIOD)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+# setup uncertainty is 3% of the period, rounded up to 0.1 ps
+set_clock_uncertainty -setup [expr {ceil(0.3 * $clk_period) / 10.0}] [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # register clock behind the divider's gate
@@ -10,12 +15,12 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set axi_gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *axi_clock_gate*]
 set axi_gate_output [get_pins -of_objects $axi_gate -filter "direction == output"]
 create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} $axi_gate_output
-set_clock_uncertainty -setup 62.5 [get_clocks axi_clk]
+set_clock_uncertainty -setup [expr {ceil(0.6 * $clk_period) / 10.0}] [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks axi_clk]
 
 # forwarded register clock
 create_generated_clock -name s_axi_aclk -source $axi_gate_output -divide_by 1 [get_ports s_axi_aclk]
-set_clock_uncertainty -setup 62.5 [get_clocks s_axi_aclk]
+set_clock_uncertainty -setup [expr {ceil(0.6 * $clk_period) / 10.0}] [get_clocks s_axi_aclk]
 set_clock_uncertainty -hold 8 [get_clocks s_axi_aclk]
 
 # on-chip variation
@@ -44,8 +49,8 @@ set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock axi_clk [get_ports s_axi_aresetn]
 
 # rst_n and s_axi_aresetn assert without a clock and are released through synchronisers, so only their delay to the synchronisers, the divider and the masked outputs is bounded, to one period of the domain that each resets
-set_max_delay -ignore_clock_latency 1041.6 -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 2083.2 -from [get_ports s_axi_aresetn]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency [expr {2 * $clk_period}] -from [get_ports s_axi_aresetn]
 set_false_path -hold -from $resets
 
 # box and result ports
