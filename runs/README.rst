@@ -39,6 +39,7 @@ top-place-4    e624bc3  placement       -47.9   -1,037.6  -4.6   n/r            
 eco-1          c29e240  timing ECO      +57.2   0         +9.8   n/a            0    2,488  eco-1.rst, on slice-route-4
 top-grt-3      e624bc3  global route    -136.3  n/r       -23.5  14,973 (it.20) n/a  n/r    top-grt-3.rst, stopped
 top-place-5    a4b0594  placement       -38.6   -77.6     -4.2   n/r            n/a  n/r    top-place-5.rst
+top-grt-4      71cbf7a  global route    -151.1  n/r       -23.8  12,298 (it.10) n/a  n/r    top-grt-4.rst, stopped
 =============  =======  ==============  ======  ========  =====  =============  ===  =====  ==================================
 
 n/a: the stage does not have the figure. n/r: not recorded by that run.

@@ -37,7 +37,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
   $(HIZ_SLICE_VIEWS)/hiz_slice.lef
 export ADDITIONAL_LIBS = $(HIZ_MACRO_LIBS) $(HIZ_SLICE_VIEWS)/hiz_slice_slow.lib
 export GDS_ALLOW_EMPTY = fake.*
-export ADDITIONAL_GDS = $(HIZ_ROOT)/build/hiz_slice/results/asap7/hiz_slice/base/6_final.gds
+HIZ_SLICE_GDS ?= $(HIZ_ROOT)/build/hiz_slice/results/asap7/hiz_slice/closure/6_final.gds
+export ADDITIONAL_GDS = $(HIZ_SLICE_GDS)
 
 # corners, standard cells first so that their units hold
 export CORNER = WC
@@ -68,6 +69,7 @@ export MACRO_PLACEMENT_TCL = $(HIZ_ROOT)/flow/scripts/top_macros.tcl
 export POST_MACRO_PLACE_TCL = $(HIZ_ROOT)/flow/scripts/top_regions.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+export POST_TAPCELL_TCL = $(HIZ_ROOT)/flow/scripts/top_channels.tcl
 export PDN_TCL = $(HIZ_ROOT)/flow/scripts/pdn_top.tcl
 
 # the top's own scan chains, on the ports after the slices' 32
@@ -75,9 +77,11 @@ export POST_GLOBAL_PLACE_TCL = $(HIZ_ROOT)/flow/scripts/scan_stitch.tcl
 export HIZ_SCAN_CHAINS = 8
 export HIZ_SCAN_FIRST_PORT = 32
 
-# placement: one density for every region, above the densest unit's share of its own region
+# placement: one density for every region, just above the densest unit's share of its own region (the result
+# merge's 41%), so that the coarse test and the combiner spread over their whole regions; at 0.60 they stood in
+# clumps and their buses overflowed global route (runs/top-grt-4.rst)
 # routability mode is not region-aware in this OpenROAD release, so it stays off
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.45
 # timing-driven placement resizes only for its net weights, since the buffers that it kept stood outside every region
 export GPL_TIMING_DRIVEN = 1
 export GPL_KEEP_OVERFLOW = 0

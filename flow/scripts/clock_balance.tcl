@@ -100,18 +100,25 @@ proc hiz_root_arrivals {block_insertion} {
   return $means
 }
 
-# taps and the blocks first, then the clock gates below them, twice over
+# taps and the blocks first, then the clock gates below them, twice over, all to the latest tap's or the
+# blocks' own arrival; the first pass rounds down and the second to the nearest stage, since an arrival
+# that overshoots would raise every other one with it (runs/top-grt-4.rst)
 set_propagated_clock [all_clocks]
+set means [hiz_root_arrivals $block_insertion]
+set target [tcl::mathfunc::max {*}[dict values [dict filter $means script {root mean} {
+  expr {$root eq "blocks" || [dict exists $::hiz_group_taps $root]}
+}]]]
+puts [format "cts: registers and blocks balanced to %.1f ps" $target]
 foreach pass {1 2} {
   foreach kind {taps gates} {
     set means [hiz_root_arrivals $block_insertion]
-    set target [tcl::mathfunc::max {*}[dict values $means]]
     dict for {root mean} $means {
       set is_gate [expr {$root ne "blocks" && ![dict exists $::hiz_group_taps $root]}]
       if {$is_gate != ($kind eq "gates")} {
         continue
       }
-      set count [expr {int(round(($target - $mean) / $pad_stage))}]
+      set stages [expr {($target - $mean) / $pad_stage}]
+      set count [expr {int($pass == 1 ? floor($stages) : round($stages))}]
       puts [format "cts: pass %d, %s at %.1f ps of %.1f, %d delay buffers" $pass $root $mean $target $count]
       if {$count > 0} {
         set driver [expr {$root eq "blocks" ? [[[$::hiz_block_root getFirstOutput] getInst] getName] : $root}]

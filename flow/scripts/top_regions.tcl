@@ -136,6 +136,11 @@ while {[llength $pending]} {
   }
 }
 
+# the core reset synchroniser stands with the register port beside the clock divider, whose gate takes its
+# enable from it within a cycle of the gate's early clock; placed by its fanout, it stood in the north band
+# and that enable missed by 151 ps after the tree (runs/top-grt-4.rst)
+set joined_units [dict create u_axi_regs {u_core_reset_sync}]
+
 # one region and group a unit; the placers keep a group's cells inside its region and every other cell out of it
 dict for {unit boxes} $regions {
   set region [odb::dbRegion_create $block $unit]
@@ -155,8 +160,15 @@ dict for {unit boxes} $regions {
     odb::dbBox_create $region [dbu [expr {$x0 - $halo}]] [dbu [expr {$y0 - $halo}]] [dbu [expr {$x1 + $halo}]] [dbu $core_top]
     $group addInst $level2_inst
   }
+  set members [list $unit {*}[expr {[dict exists $joined_units $unit] ? [dict get $joined_units $unit] : {}}]]
   foreach inst [$block getInsts] {
-    if {[string match $unit/* [$inst getName]] && ![[$inst getMaster] isBlock] && ![dict exists $port_side [$inst getName]]} {
+    set member 0
+    foreach name $members {
+      if {[string match $name/* [$inst getName]]} {
+        set member 1
+      }
+    }
+    if {$member && ![[$inst getMaster] isBlock] && ![dict exists $port_side [$inst getName]]} {
       $group addInst $inst
       incr count
     }
@@ -164,7 +176,7 @@ dict for {unit boxes} $regions {
   set density [expr {[dict get $unit_area $unit] / $area}]
   puts [format "top regions: %-16s %6d cells, %7.1f um2 in %7.1f um2 (%.0f%%), %s" $unit $count \
     [dict get $unit_area $unit] $area [expr {100 * $density}] [join [lmap box $boxes {format "(%.2f %.2f %.2f %.2f)" {*}$box}] " "]]
-  if {$density > 0.6} {
+  if {$density > $::env(PLACE_DENSITY)} {
     utl::error FLW 932 "top regions: $unit fills [format %.0f [expr {100 * $density}]]% of its region"
   }
 }
