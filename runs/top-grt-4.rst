@@ -44,10 +44,17 @@ the least.
 
 Fixes for the next run:
 
-- No cell stands between the slices at their height: a placement
-  blockage fills each channel from the slices' south to their north
-  edge, so that repeaters over a slice legalise into the strip or the
-  north band (top_regions.tcl).
+- No cell stands between the slices at their height: the rows of each
+  channel from the slices' south to their north edge are removed with
+  their tap cells after tap insertion, so that repeaters over a slice
+  legalise into the strip or the north band (top_channels.tcl). A
+  placement blockage was tried first, but the global placer counted its
+  area into every region's fixed area and stopped
+  (``[ERROR GPL-0301] Utilization 4491.050 % exceeds 100%``).
+- The core reset synchroniser joins the register port's region beside
+  the clock divider. Placed by its fanout it stood in the north band,
+  and the AXI clock gate's enable, which it feeds, missed after the
+  tree.
 - The target density goes from 0.60 to 0.45, just above the densest
   region's 41% (the result merge), so that the coarse test and the
   combiner spread over their regions.
