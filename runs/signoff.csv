@@ -3,20 +3,20 @@ hiz_slice,bench_block_query_rate,1
 hiz_slice,bench_block_query_rate_with_updates,0.98
 hiz_slice,bench_box_rate,1
 hiz_slice,bench_cycles,14305
-hiz_slice,bench_fallback_share,0.503
+hiz_slice,bench_fallback_share,0.498
 hiz_slice,bench_update_interval,16
-hiz_slice,cell_area_um2,2512.21
+hiz_slice,cell_area_um2,2558.13
 hiz_slice,core_area_um2,27618.6
 hiz_slice,die_area_um2,28343.5
 hiz_slice,excepted_endpoints,0
 hiz_slice,exceptions,2
-hiz_slice,hold_slack_ns,-0.006056
+hiz_slice,hold_slack_ns,0.017335
 hiz_slice,period_ns,1.0416
-hiz_slice,power_mw,79.9368
-hiz_slice,setup_slack_ns,0.132899
+hiz_slice,power_mw,79.9396
+hiz_slice,setup_slack_ns,0.137815
 hiz_slice,synth_cells,18167
 hiz_slice,timed_endpoints,9852
-hiz_slice,wire_length_um,250375
+hiz_slice,wire_length_um,250617
 hiz_top,bench_block_query_rate,1
 hiz_top,bench_block_query_rate_with_updates,0.98
 hiz_top,bench_box_rate,1
