@@ -97,6 +97,9 @@ export HOLD_SLACK_MARGIN = 10
 include $(HIZ_ROOT)/flow/clock_tree.mk
 export HIZ_BLOCKS = hiz_slice
 export HIZ_BLOCK_TREE_Y = 12.0
+# trunk buffers 150 um apart: a BUFx16f stage costs about 45 ps for 100 um of wire at the slow corner, mostly
+# its own delay, and about 60 ps for 150 um, so the slice clock pins come some 30 ps earlier (runs/top-grt-4.rst)
+export HIZ_BLOCK_TREE_STEP = 150.0
 export HIZ_BLOCK_VIEW = $(HIZ_SLICE_VIEWS)/hiz_slice_slow.lib
 # registers in groups by area, each on a tap of the trunk, delayed to one arrival by buffers 60 um apart, about 35 ps each
 export HIZ_CLOCK_GROUPS = 1

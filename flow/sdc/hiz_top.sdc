@@ -62,10 +62,11 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$outside -max 400 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
-# the flow's budget for the free scan controls only gets their trees built; at 400 ps the enable's tree across
-# the die missed by 23 ps, on paths that sign-off's modes hold by case analysis or time at 100 MHz
+# the flow's budget for the free scan controls only gets their trees built, on paths that sign-off's modes hold
+# by case analysis or time at 100 MHz; with 200 ps outside, the enable's tree across the die missed by 140 ps
+# at global route and the repair after it spent its passes on scan-enable pins (runs/top-grt-5.rst)
 if {[info exists ::env(HIZ_SCAN_FREE)]} {
-  set_input_delay {*}$outside -max 200 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
   set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
 }
 
