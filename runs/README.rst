@@ -41,6 +41,7 @@ top-grt-3      e624bc3  global route    -136.3  n/r       -23.5  14,973 (it.20) 
 top-place-5    a4b0594  placement       -38.6   -77.6     -4.2   n/r            n/a  n/r    top-place-5.rst
 top-grt-4      71cbf7a  global route    -151.1  n/r       -23.8  12,298 (it.10) n/a  n/r    top-grt-4.rst, stopped
 slice-closure-1 2ade9fb final (ECO)   +137.8  0         +17.3  none           0    2,558  slice-closure-1.rst, SIGNOFF PASS
+top-grt-5      3fb4aaf    global route    -52.7   n/r       +7.1   5,731 (it.15)  n/a  n/r    top-grt-5.rst, stopped
 =============  =======  ==============  ======  ========  =====  =============  ===  =====  ==================================
 
 n/a: the stage does not have the figure. n/r: not recorded by that run.
