@@ -81,14 +81,36 @@ for {set step 0} {$step < $steps} {incr step} {
   lappend group_trunk [list $net $step_x]
 }
 
-# each tap on the group trunk's net that passes over it; a north tap through a riser in the strip, on M7
+# the north band's groups have a trunk of their own, up the west edge and then along the band, since a riser
+# from the strip crosses a slice in one stage of about 190 um, whose delay the placement estimate missed by up
+# to 127 ps at global route (runs/top-grt-5.rst)
+set north_trunk {}
+set north_centres [lmap group [lsearch -all -inline [dict keys $groups] north*] {dict get $centres $group}]
+if {[llength $north_centres]} {
+  set north_east [tcl::mathfunc::max {*}$north_centres]
+  set rise_steps [expr {max(1, int(ceil(($north_y - $trunk_y) / $::env(HIZ_BLOCK_TREE_STEP))))}]
+  set run_steps [expr {max(1, int(ceil(($north_east - $port_x) / $::env(HIZ_BLOCK_TREE_STEP))))}]
+  set net $port_net
+  for {set step 0} {$step < $rise_steps} {incr step} {
+    set step_y [expr {$trunk_y + $step * ($north_y - $trunk_y) / $rise_steps}]
+    set net [hiz_clock_buffer clkbuf_north_trunk_$step $port_x $step_y $net]
+  }
+  for {set step 0} {$step < $run_steps} {incr step} {
+    set step_x [expr {$port_x + $step * ($north_east - $port_x) / $run_steps}]
+    set net [hiz_clock_buffer clkbuf_north_trunk_[expr {$rise_steps + $step}] $step_x $north_y $net]
+    lappend north_trunk [list $net $step_x]
+  }
+}
+
+# each tap on its trunk's net that passes over it
 set ::hiz_group_taps [dict create]
 set clock_nets {}
 foreach group [lsort [dict keys $groups]] {
   set sinks [dict get $groups $group]
   set centre [dict get $centres $group]
-  set feed [lindex $group_trunk 0 0]
-  foreach entry $group_trunk {
+  set trunk [expr {[string match north* $group] ? $north_trunk : $group_trunk}]
+  set feed [lindex $trunk 0 0]
+  foreach entry $trunk {
     if {[lindex $entry 1] <= $centre} {
       set feed [lindex $entry 0]
     }
@@ -96,8 +118,7 @@ foreach group [lsort [dict keys $groups]] {
   if {$group in {west gates}} {
     set tap [hiz_clock_buffer clkbuf_tap_$group [expr {$port_x + 2.0}] $trunk_y $feed]
   } elseif {[string match north* $group]} {
-    set riser [hiz_clock_buffer clkbuf_riser_$group $centre [expr {$trunk_y + 2.0}] $feed]
-    set tap [hiz_clock_buffer clkbuf_tap_$group $centre $north_y $riser]
+    set tap [hiz_clock_buffer clkbuf_tap_$group $centre $north_y $feed]
   } else {
     set tap [hiz_clock_buffer clkbuf_tap_$group $centre $trunk_y $feed]
   }

@@ -47,6 +47,43 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the combiner's selection of four group maxima out of the coarse test's 64 stands in the coarse test's region,
+# beside the registers that it reads, so that 64 bits cross between the regions in place of all 1,024; the
+# whole bus overflowed global route where the two regions meet (runs/top-grt-5.rst)
+set group_readers [dict create]
+set pending {}
+foreach inst [$block getInsts] {
+  if {[string match {u_combiner/stage2_cell_groups*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend pending $inst
+  }
+}
+while {[llength $pending]} {
+  set pending [lassign $pending inst]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set source [$other getInst]
+      if {[$other isOutputSignal] && ![[$source getMaster] isSequential] && [string match u_combiner/* [$source getName]] \
+          && ![dict exists $group_readers [$source getName]]} {
+        dict set group_readers [$source getName] 1
+        lappend pending $source
+      }
+    }
+  }
+}
+set moved 0.0
+foreach name [dict keys $group_readers] {
+  set master [[$block findInst $name] getMaster]
+  set moved [expr {$moved + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+dict set unit_area u_combiner [expr {[dict get $unit_area u_combiner] - $moved}]
+dict set unit_area u_coarse_test [expr {[dict get $unit_area u_coarse_test] + $moved}]
+puts [format "top regions: %d cells (%.1f um2) of the combiner's group selection join the coarse test's region" \
+  [dict size $group_readers] $moved]
+
 # a margin along the west and south edges stays free for the port buffers, which belong to no unit
 set margin 2.16
 set west [expr {$core_left + $margin}]
@@ -167,6 +204,9 @@ dict for {unit boxes} $regions {
       if {[string match $name/* [$inst getName]]} {
         set member 1
       }
+    }
+    if {[dict exists $group_readers [$inst getName]]} {
+      set member [expr {$unit eq "u_coarse_test"}]
     }
     if {$member && ![[$inst getMaster] isBlock] && ![dict exists $port_side [$inst getName]]} {
       $group addInst $inst
