@@ -7,42 +7,42 @@ before the clock tree. Overflow is the global router's, or the global
 placer's share of overflowed bins where no route was run. Area is the
 standard-cell area in um2, macros aside.
 
-=============  =======  ==============  ======  ========  =====  =============  ===  =====  ==================================
-Run            Commit   Stage           WNS     TNS       Hold   Overflow       DRC  Area   Record
-=============  =======  ==============  ======  ========  =====  =============  ===  =====  ==================================
-synthesis-1    f64bc62  synthesis       n/a     n/a       n/a    n/a            n/a  2,074  slice; top 3,322 (synthesis-1.rst)
-slice-place-0  (none)   placement       -158    n/r       n/r    about 30%      n/a  n/r    slice-place-0.rst
-slice-grt-0    (none)   global route    n/r     n/r       n/r    379            n/a  n/r    slice-grt-0.rst
-slice-place-1  a3d9a10  placement       +97.5   0         -0.34  none           n/a  2,248  slice-place-1.rst
-top-place-1    a3d9a10  placement       -27.1   -27.1     -11.2  none           n/a  3,524  top-place-1.rst
-slice-grt-1    (none)   global route    n/r     n/r       n/r    4,155 (it.10)  n/a  n/r    slice-grt-1.rst, stopped
-slice-grt-2    70a4b5c  global route    n/r     n/r       n/r    932 (it.5)     n/a  n/r    slice-grt-1.rst, stopped
-slice-grt-3    5fe3b4a  global route    n/r     n/r       n/r    5,160 (it.5)   n/a  n/r    slice-grt-1.rst, stopped
-slice-grt-4    (none)   global route    n/r     n/r       n/r    2,386          n/a  n/r    slice-grt-1.rst, failed
-slice-grt-5    (none)   global route    n/r     n/r       n/r    1,356          n/a  n/r    slice-grt-5.rst, failed
-slice-grt-6    694be96  global route    +0.7    n/r       n/r    none           n/a  n/r    slice-grt-5.rst
-top-cts-1      (none)   clock tree      -47.4   n/r       +10.0  n/a            n/a  n/r    top-cts-1.rst
-slice-cts-1    f34de0b  clock tree      +103.3  0         n/r    n/a            n/a  2,411  slice-cts-1.rst
-top-grt-1      f34de0b  global route    -363    -546,875  -206   none           n/a  n/r    top-grt-1.rst, stopped
-slice-route-1  f34de0b  detailed route  -15.4   -15.4     +5.6   none           4    2,555  slice-route-1.rst
-top-cts-2      (none)   clock tree      n/r     n/r       n/r    n/a            n/a  n/r    top-cts-2.rst, trials
-slice-route-2  (none)   detailed route  +76.8   0         n/r    none           0    n/r    slice-route-2.rst
-slice-route-3  186bd0b  detailed route  +69.8   0         -0.07  none           0    2,418  slice-route-2.rst
-top-route-1    186bd0b  detailed route  -77.9   -905.6    -10.5  none           0    3,898  top-route-1.rst
-slice-route-4  (none)   detailed route  +40.3   0         -1.7   none           0    2,483  slice-route-2.rst
-slice-grt-7    92fefd8  global route    +116.0  0         n/r    none           n/a  n/r    slice-grt-7.rst, c27 of three
-top-place-2    8e55538  placement       -234.0  -1,203.1  -4.7   n/r            n/a  3,796  top-place-2.rst
-slice-route-5  92fefd8  detailed route  +132.9  0         -6.1   none           0    2,512  slice-route-5.rst
-top-place-3    516d3a6  placement       -230.7  -750.0    -5.2   n/r            n/a  n/r    top-place-3.rst
-top-grt-2      5d07b2d  global route    -237.7  -401,656  -5.7   none           n/a  n/r    top-grt-2.rst, stopped
-top-place-4    e624bc3  placement       -47.9   -1,037.6  -4.6   n/r            n/a  n/r    top-place-4.rst
-eco-1          c29e240  timing ECO      +57.2   0         +9.8   n/a            0    2,488  eco-1.rst, on slice-route-4
-top-grt-3      e624bc3  global route    -136.3  n/r       -23.5  14,973 (it.20) n/a  n/r    top-grt-3.rst, stopped
-top-place-5    a4b0594  placement       -38.6   -77.6     -4.2   n/r            n/a  n/r    top-place-5.rst
-top-grt-4      71cbf7a  global route    -151.1  n/r       -23.8  12,298 (it.10) n/a  n/r    top-grt-4.rst, stopped
-slice-closure-1 2ade9fb final (ECO)   +137.8  0         +17.3  none           0    2,558  slice-closure-1.rst, SIGNOFF PASS
-top-grt-5      3fb4aaf    global route    -52.7   n/r       +7.1   5,731 (it.15)  n/a  n/r    top-grt-5.rst, stopped
-=============  =======  ==============  ======  ========  =====  =============  ===  =====  ==================================
+===============  =======  ==============  ======  ========  =====  ==============  ===  =====  ==================================
+Run              Commit   Stage           WNS     TNS       Hold   Overflow        DRC  Area   Record
+===============  =======  ==============  ======  ========  =====  ==============  ===  =====  ==================================
+synthesis-1      f64bc62  synthesis       n/a     n/a       n/a    n/a             n/a  2,074  slice; top 3,322 (synthesis-1.rst)
+slice-place-0    (none)   placement       -158    n/r       n/r    about 30%       n/a  n/r    slice-place-0.rst
+slice-grt-0      (none)   global route    n/r     n/r       n/r    379             n/a  n/r    slice-grt-0.rst
+slice-place-1    a3d9a10  placement       +97.5   0         -0.34  none            n/a  2,248  slice-place-1.rst
+top-place-1      a3d9a10  placement       -27.1   -27.1     -11.2  none            n/a  3,524  top-place-1.rst
+slice-grt-1      (none)   global route    n/r     n/r       n/r    4,155 (it.10)   n/a  n/r    slice-grt-1.rst, stopped
+slice-grt-2      70a4b5c  global route    n/r     n/r       n/r    932 (it.5)      n/a  n/r    slice-grt-1.rst, stopped
+slice-grt-3      5fe3b4a  global route    n/r     n/r       n/r    5,160 (it.5)    n/a  n/r    slice-grt-1.rst, stopped
+slice-grt-4      (none)   global route    n/r     n/r       n/r    2,386           n/a  n/r    slice-grt-1.rst, failed
+slice-grt-5      (none)   global route    n/r     n/r       n/r    1,356           n/a  n/r    slice-grt-5.rst, failed
+slice-grt-6      694be96  global route    +0.7    n/r       n/r    none            n/a  n/r    slice-grt-5.rst
+top-cts-1        (none)   clock tree      -47.4   n/r       +10.0  n/a             n/a  n/r    top-cts-1.rst
+slice-cts-1      f34de0b  clock tree      +103.3  0         n/r    n/a             n/a  2,411  slice-cts-1.rst
+top-grt-1        f34de0b  global route    -363    -546,875  -206   none            n/a  n/r    top-grt-1.rst, stopped
+slice-route-1    f34de0b  detailed route  -15.4   -15.4     +5.6   none            4    2,555  slice-route-1.rst
+top-cts-2        (none)   clock tree      n/r     n/r       n/r    n/a             n/a  n/r    top-cts-2.rst, trials
+slice-route-2    (none)   detailed route  +76.8   0         n/r    none            0    n/r    slice-route-2.rst
+slice-route-3    186bd0b  detailed route  +69.8   0         -0.07  none            0    2,418  slice-route-2.rst
+top-route-1      186bd0b  detailed route  -77.9   -905.6    -10.5  none            0    3,898  top-route-1.rst
+slice-route-4    (none)   detailed route  +40.3   0         -1.7   none            0    2,483  slice-route-2.rst
+slice-grt-7      92fefd8  global route    +116.0  0         n/r    none            n/a  n/r    slice-grt-7.rst, c27 of three
+top-place-2      8e55538  placement       -234.0  -1,203.1  -4.7   n/r             n/a  3,796  top-place-2.rst
+slice-route-5    92fefd8  detailed route  +132.9  0         -6.1   none            0    2,512  slice-route-5.rst
+top-place-3      516d3a6  placement       -230.7  -750.0    -5.2   n/r             n/a  n/r    top-place-3.rst
+top-grt-2        5d07b2d  global route    -237.7  -401,656  -5.7   none            n/a  n/r    top-grt-2.rst, stopped
+top-place-4      e624bc3  placement       -47.9   -1,037.6  -4.6   n/r             n/a  n/r    top-place-4.rst
+eco-1            c29e240  timing ECO      +57.2   0         +9.8   n/a             0    2,488  eco-1.rst, on slice-route-4
+top-grt-3        e624bc3  global route    -136.3  n/r       -23.5  14,973 (it.20)  n/a  n/r    top-grt-3.rst, stopped
+top-place-5      a4b0594  placement       -38.6   -77.6     -4.2   n/r             n/a  n/r    top-place-5.rst
+top-grt-4        71cbf7a  global route    -151.1  n/r       -23.8  12,298 (it.10)  n/a  n/r    top-grt-4.rst, stopped
+slice-closure-1  2ade9fb  final (ECO)     +137.8  0         +17.3  none            0    2,558  slice-closure-1.rst, SIGNOFF PASS
+top-grt-5        3fb4aaf  global route    -52.7   n/r       +7.1   5,731 (it.15)   n/a  n/r    top-grt-5.rst, stopped
+===============  =======  ==============  ======  ========  =====  ==============  ===  =====  ==================================
 
 n/a: the stage does not have the figure. n/r: not recorded by that run.
 slice-place-0 and slice-grt-0 ran on uncommitted work (the 52% outline,
