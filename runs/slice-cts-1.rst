@@ -1,5 +1,5 @@
 slice-cts-1: slice clock tree and the SRAM clock tree
-====================================================
+=====================================================
 
 Made by ``make slice-cts`` on the flow configuration of commit f34de0b
 (run as a flow variant of the same netlist), eight threads. Excerpts

@@ -1,5 +1,5 @@
 slice-grt-7: the slice at 52% and its SRAM clock tree, judged at global route
-==========================================================================
+=============================================================================
 
 Three outlines of the slice, each at 52% starting utilization by the
 flow's figure (standard cells, taps and macros over the core), were run
@@ -18,20 +18,20 @@ share between the two pin channels and the centre column. The south
 band can only grow with the height, which the die's height budget
 holds, so it was left at 4.32 um.
 
-=====================================  ===========  ===========  ===========
-Figure                                 c16          c22          c27
-=====================================  ===========  ===========  ===========
-pin channels, centre column (um)       16.2, 54.0   21.6, 43.1   27.0, 32.5
-die (um)                               155.41       155.30       155.52
-utilization at the floorplan           52.0%        52.0%        51.9%
-worst setup slack at placement         +60.2 ps     +44.7 ps     +113.1 ps
-worst setup slack at global route      +59.8 ps     +46.7 ps     +116.0 ps
-worst register-to-register slack       +131.6 ps    +160.3 ps    +175.4 ps
-global-route overflow                  0            0            0
-routing demand over resource           18.67%       17.61%       17.77%
-wirelength                             300,118 um   283,556 um   284,698 um
-hold buffers, tree + global route      885 + 175    919 + 487    888 + 63
-=====================================  ===========  ===========  ===========
+=================================  ==========  ==========  ==========
+Figure                             c16         c22         c27
+=================================  ==========  ==========  ==========
+pin channels, centre column (um)   16.2, 54.0  21.6, 43.1  27.0, 32.5
+die (um)                           155.41      155.30      155.52
+utilization at the floorplan       52.0%       52.0%       51.9%
+worst setup slack at placement     +60.2 ps    +44.7 ps    +113.1 ps
+worst setup slack at global route  +59.8 ps    +46.7 ps    +116.0 ps
+worst register-to-register slack   +131.6 ps   +160.3 ps   +175.4 ps
+global-route overflow              0           0           0
+routing demand over resource       18.67%      17.61%      17.77%
+wirelength                         300,118 um  283,556 um  284,698 um
+hold buffers, tree + global route  885 + 175   919 + 487   888 + 63
+=================================  ==========  ==========  ==========
 
 The worst path of every variant runs from the ``slice_id`` strap on the
 south edge to ``tu_ready`` on the north edge, and its slack follows where
@@ -58,13 +58,13 @@ costs nearly what the buffer did. A flat tree, in which the root drives
 one buffer for each facing pair of pins, takes one level out (t5 on
 c27):
 
-==============================  =======================  =======================
-Clock sinks, slow corner        binary tree (c27)        pairs under the root (t5)
-==============================  =======================  =======================
-registers                       208.7 to 233.1 ps        208.5 to 232.9 ps
-SRAM clock pins                 249.9 to 276.3 ps        227.3 to 246.7 ps
-all sinks                       67.6 ps spread           38.3 ps spread
-==============================  =======================  =======================
+========================  =================  =========================
+Clock sinks, slow corner  binary tree (c27)  pairs under the root (t5)
+========================  =================  =========================
+registers                 208.7 to 233.1 ps  208.5 to 232.9 ps
+SRAM clock pins           249.9 to 276.3 ps  227.3 to 246.7 ps
+all sinks                 67.6 ps spread     38.3 ps spread
+========================  =================  =========================
 
 The flat tree goes into the slice's configuration. These are estimates
 from global routing. The routed and extracted arrivals of slice-route-4

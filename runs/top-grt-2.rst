@@ -1,5 +1,5 @@
 top-grt-2: the top's tree and global route in the new outline, stopped before detailed routing
-=============================================================================================
+==============================================================================================
 
 The tree and global route of top-place-3, against the views of
 slice-route-5, eight threads. Floorplan and placement ran under the
@@ -25,15 +25,15 @@ most 16.8% on M2; 423,706 um of wire). Timing did not come near:
        final |  ... | -237.715 |   -59971.1 |  -401656.2 |   3995 | u_coarse_test/u_l2_ram/u_ram/addr_in[3]
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
 
-=======================================  ==============  ==============
-Figure, slow corner                      top-place-3     top-grt-2
-=======================================  ==============  ==============
-worst setup slack                        -230.7 ps       -237.7 ps
-violating setup endpoints                21              3,995
-setup TNS                                -750 ps         -401,656 ps
-worst hold slack                         -5.2 ps (ideal)  -5.7 ps
-global-route overflow                    n/a             none
-=======================================  ==============  ==============
+=========================  ===============  ===========
+Figure, slow corner        top-place-3      top-grt-2
+=========================  ===============  ===========
+worst setup slack          -230.7 ps        -237.7 ps
+violating setup endpoints  21               3,995
+setup TNS                  -750 ps          -401,656 ps
+worst hold slack           -5.2 ps (ideal)  -5.7 ps
+global-route overflow      n/a              none
+=========================  ===============  ===========
 
 Two causes add up. The paths of top-place-3 cross the die in one cycle:
 the worst, from ``u_slice_port2/region_valid`` under the third slice to

@@ -1,5 +1,5 @@
 top-grt-3: the tree and global route of top-place-4, stopped for congestion
-==========================================================================
+===========================================================================
 
 The tree and global route of top-place-4, in the same run of ``make -f
 flow/flow.mk top-grt`` under the stage driver on commit e624bc3, eight

@@ -1,5 +1,5 @@
 top-grt-4: the tree and global route of top-place-5, stopped for congestion
-=========================================================================
+===========================================================================
 
 The tree and global route of the top-place-5 floorplan (67.2 um top
 region, 8.2 um channels), run by ``make -f flow/flow.mk top-grt`` under
@@ -63,15 +63,15 @@ Fixes for the next run:
   of delay buffers down and the second to the nearest, so that no
   overshoot raises the others (clock_balance.tcl).
 
-=========================================  ============  ==============
-Figure, slow corner                        top-place-5   top-grt-4
-=========================================  ============  ==============
-worst setup slack                          -38.6 ps      -151.1 ps (after the tree, at the AXI clock gate's enable)
-hold after the tree's repair               -4.2 ps       -23.8 ps at ``s_axi_awready``, 3,157 hold buffers
-registers and blocks, placement estimate   ideal         590 to 629 ps
-slice clock pins, global-route estimate    n/a           370 to 453 ps
-global-route overflow                      n/r           12,298 GCells at extra iteration 10, stopped
-SLVT share after the tree                  n/r           23.1% of 32,152
-=========================================  ============  ==============
+========================================  ===========  ==========================================================
+Figure, slow corner                       top-place-5  top-grt-4
+========================================  ===========  ==========================================================
+worst setup slack                         -38.6 ps     -151.1 ps (after the tree, at the AXI clock gate's enable)
+hold after the tree's repair              -4.2 ps      -23.8 ps at ``s_axi_awready``, 3,157 hold buffers
+registers and blocks, placement estimate  ideal        590 to 629 ps
+slice clock pins, global-route estimate   n/a          370 to 453 ps
+global-route overflow                     n/r          12,298 GCells at extra iteration 10, stopped
+SLVT share after the tree                 n/r          23.1% of 32,152
+========================================  ===========  ==========================================================
 
 Not run: detailed routing, sign-off and the flat checks.

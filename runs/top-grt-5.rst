@@ -50,14 +50,14 @@ region, so that 64 bits cross in place of 1,024; the north band's groups
 get a trunk of their own, up the west edge and along the band, in
 place of risers over the slices.
 
-=========================================  ============  ==============
-Figure, slow corner                        top-grt-4     top-grt-5
-=========================================  ============  ==============
-worst setup slack after the tree           -151.1 ps     -52.7 ps (1 endpoint)
-hold after the tree's repair               -23.8 ps      +7.1 ps, 3,152 hold buffers
-registers and blocks, placement estimate   590 to 629 ps  547 to 568 ps
-global-route overflow                      12,298 (it.10) 5,731 (it.15), stopped
-SLVT share after the tree                  23.1%         22.6% of 32,538
-=========================================  ============  ==============
+========================================  ==============  ===========================
+Figure, slow corner                       top-grt-4       top-grt-5
+========================================  ==============  ===========================
+worst setup slack after the tree          -151.1 ps       -52.7 ps (1 endpoint)
+hold after the tree's repair              -23.8 ps        +7.1 ps, 3,152 hold buffers
+registers and blocks, placement estimate  590 to 629 ps   547 to 568 ps
+global-route overflow                     12,298 (it.10)  5,731 (it.15), stopped
+SLVT share after the tree                 23.1%           22.6% of 32,538
+========================================  ==============  ===========================
 
 Not run: detailed routing, sign-off and the flat checks.

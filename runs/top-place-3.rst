@@ -23,16 +23,16 @@ channel between the two middle slices.
    setup TNS: -750.0 ps
    worst hold slack: -5.2 ps (all corners, ideal clocks)
 
-================================================  ============  ============
-Endpoint, setup at the slow corner, ideal clocks  top-place-2   top-place-3
-================================================  ============  ============
-``tu3_ready`` (and ``tu2_ready``, ``tu1_ready``)  -234.0 ps     met
-``u_sequencer/quiet``                             met           -230.7 ps
-``u_counters/update_taken[3]``                    -78.8 ps      -90.3 ps
-level-2 address from the slice ports              -48.6 ps      -49.9 ps
-``u_combiner/stage1_cell_select``                 met           -20.6 ps
+================================================  ==============  ============
+Endpoint, setup at the slow corner, ideal clocks  top-place-2     top-place-3
+================================================  ==============  ============
+``tu3_ready`` (and ``tu2_ready``, ``tu1_ready``)  -234.0 ps       met
+``u_sequencer/quiet``                             met             -230.7 ps
+``u_counters/update_taken[3]``                    -78.8 ps        -90.3 ps
+level-2 address from the slice ports              -48.6 ps        -49.9 ps
+``u_combiner/stage1_cell_select``                 met             -20.6 ps
 worst slack, TNS                                  -234.0, -1,203  -230.7, -750
-================================================  ============  ============
+================================================  ==============  ============
 
 The ports now meet, and the sequencer's ``quiet`` register takes the
 miss instead: its path starts at ``u_slice_port3/region_valid`` in the

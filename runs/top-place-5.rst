@@ -12,15 +12,15 @@ between the slices go to 8.2 um and the top region to 67.2 um: the die
 is 716.04 x 213.57 um (152,925 um2 against 153,000, 3.35 wide over
 tall).
 
-=========================================  ============  ============
-Figure, slow corner, ideal clocks          top-place-4   top-place-5
-=========================================  ============  ============
-top region, channels                       56.4, 10.8 um  67.2, 8.2 um
-worst setup slack                          -47.9 ps      -38.6 ps
-setup TNS                                  -1,037.6 ps   -77.6 ps
-violating setup endpoints                  146           4
-worst hold slack                           -4.6 ps       -4.2 ps
-=========================================  ============  ============
+=================================  =============  ============
+Figure, slow corner, ideal clocks  top-place-4    top-place-5
+=================================  =============  ============
+top region, channels               56.4, 10.8 um  67.2, 8.2 um
+worst setup slack                  -47.9 ps       -38.6 ps
+setup TNS                          -1,037.6 ps    -77.6 ps
+violating setup endpoints          146            4
+worst hold slack                   -4.6 ps        -4.2 ps
+=================================  =============  ============
 
 The four endpoints left are the sequencer's ``quiet`` (-38.6 ps), which
 still samples the east slice port's ``region_valid`` across the die, the
