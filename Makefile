@@ -13,13 +13,15 @@ include scripts/checks.mk
 include scripts/scan.mk
 include scripts/reset.mk
 
-.PHONY: help ci function ci-flow early signoff signoff-layout signoff-slice signoff-top power-sources clean
+.PHONY: help ci function ci-flow early signoff signoff-layout signoff-slice signoff-top power-sources clean \
+  signoff-eco signoff-eco-layout signoff-slice-eco signoff-top-eco
 
 help:
 	@echo "make ci           landing checks: function, slice flow to global placement, early sign-off of both levels"
 	@echo "make slice-place  slice through detailed placement; make top-place for the top"
 	@echo "make model        Murphi models of the ordering rules (outside CI)"
 	@echo "make signoff      every level from a clean build to GDS, then the sign-off command and the project's own checks"
+	@echo "make signoff-eco  the 1.0 GHz revision: an ECO round on each level after make signoff, then its sign-off"
 
 # sign-off function checks on the RTL and the bench
 function:
@@ -48,14 +50,15 @@ power-sources:
 	  HIZ_FEED_LAYER=M7 HIZ_FEED_PITCH=21.6 HIZ_FEED_OFFSET=10.8 HIZ_FEED_FILE=$(HIZ_ROOT)/signoff/hiz_top.sources.toml
 
 # sign-off: both levels to GDS from a clean build, then every check; each step runs even when an earlier one fails
-SIGNOFF_CHECKS := signoff-slice signoff-top scan-shift-slice scan-shift-top scan-shift-bad reset-xcheck checks checks-bad
+SIGNOFF_CHECKS := signoff-slice signoff-top handoff-spef scan-shift-slice scan-shift-top scan-shift-bad reset-xcheck checks checks-bad
 
 signoff-layout:
-	rm -rf build/hiz_slice build/hiz_top build/signoff
+	rm -rf build/hiz_slice build/hiz_top build/signoff build/handoff
 	$(MAKE) slice-closure
 	$(MAKE) slice-views
 	$(MAKE) top-final
 	$(MAKE) power-sources
+	$(MAKE) handoff-slice handoff-top
 
 signoff-slice:
 	signoff run signoff/hiz_slice.toml -j $(JOBS) --out build/signoff/hiz_slice
@@ -69,6 +72,32 @@ signoff: signoff-layout
 	for step in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step RESET_XCHECK_STAGE=6_final || { echo "make signoff: $$step failed"; failures=$$((failures + 1)); }; \
 	done; \
+	test $$failures -eq 0
+
+# the 1.0 GHz revision, on the layouts of make signoff: the slice's round reaches the top through its views and GDS
+ECO_SIGNOFF_CHECKS := signoff-slice-eco signoff-top-eco eco-count-slice eco-count-top
+
+signoff-eco-layout:
+	$(MAKE) slice-eco ECO_VARIANT=eco1 ECO_PERIOD=1000 ECO_REPAIRS=setup
+	$(MAKE) slice-eco-views ECO_VARIANT=eco1
+	$(MAKE) top-eco ECO_VARIANT=eco1 ECO_SLICE_VARIANT=eco1 ECO_PERIOD=1000
+	$(MAKE) handoff-slice handoff-top HANDOFF_REVISION=eco ECO_VARIANT=eco1
+
+signoff-slice-eco:
+	signoff run signoff/hiz_slice_eco.toml -j $(JOBS) --out build/signoff/hiz_slice_eco
+
+signoff-top-eco:
+	signoff run signoff/hiz_top_eco.toml -j $(JOBS) --out build/signoff/hiz_top_eco
+
+eco-count-slice eco-count-top: eco-count-%:
+	$(MAKE) --no-print-directory eco-count ECO_LEVEL=hiz_$* ECO_VARIANT=eco1
+
+signoff-eco: signoff-eco-layout
+	failures=0; \
+	for step in $(ECO_SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "make signoff-eco: $$step failed"; failures=$$((failures + 1)); }; \
+	done; \
+	$(MAKE) --no-print-directory handoff-spef HANDOFF_REVISION=eco ECO_VARIANT=eco1 || failures=$$((failures + 1)); \
 	test $$failures -eq 0
 
 clean:

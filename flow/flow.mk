@@ -32,6 +32,7 @@ hiz_run = $(call hiz_orfs,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3)
 
 include $(HIZ_ROOT)/flow/stages.mk
 include $(HIZ_ROOT)/flow/eco.mk
+include $(HIZ_ROOT)/flow/handoff.mk
 
 .PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-grt slice-route slice-final \
   slice-ci slice-check slice-check-bad slice-outline slice-report slice-views slice-clean \

@@ -17,6 +17,25 @@ hiz_slice,setup_slack_ns,0.137815
 hiz_slice,synth_cells,18167
 hiz_slice,timed_endpoints,9852
 hiz_slice,wire_length_um,250617
+hiz_slice_eco,bench_block_query_rate,1
+hiz_slice_eco,bench_block_query_rate_with_updates,0.98
+hiz_slice_eco,bench_box_rate,1
+hiz_slice_eco,bench_cycles,14305
+hiz_slice_eco,bench_fallback_share,0.498
+hiz_slice_eco,bench_update_interval,16
+hiz_slice_eco,cell_area_um2,2558.13
+hiz_slice_eco,core_area_um2,27618.6
+hiz_slice_eco,die_area_um2,28343.5
+hiz_slice_eco,eco_changed_share,0
+hiz_slice_eco,excepted_endpoints,0
+hiz_slice_eco,exceptions,2
+hiz_slice_eco,hold_slack_ns,0.017222
+hiz_slice_eco,period_ns,1
+hiz_slice_eco,power_mw,81.1043
+hiz_slice_eco,setup_slack_ns,0.097515
+hiz_slice_eco,synth_cells,18167
+hiz_slice_eco,timed_endpoints,9852
+hiz_slice_eco,wire_length_um,250617
 hiz_top,bench_block_query_rate,1
 hiz_top,bench_block_query_rate_with_updates,0.98
 hiz_top,bench_box_rate,1

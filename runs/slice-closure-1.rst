@@ -3,9 +3,10 @@ slice-closure-1: the closing ECO round on the routed slice
 
 Made by ``make -f flow/flow.mk slice-closure`` under the stage driver
 with the flow of commit 2ade9fb, eight threads, from a clean slice
-build: synthesis to GDS in 56 minutes, then sign-off's extraction of that layout (3 minutes) and the round
-(27 minutes). Sign-off by ``signoff run signoff/hiz_slice.toml -j 6
---record``. Excerpts are in reports/slice-closure-1.txt and the layout
+build: synthesis to GDS in 56 minutes, then sign-off's extraction of
+that layout (3 minutes) and the round (27 minutes). Sign-off by
+``signoff run signoff/hiz_slice.toml --record``, first at six threads
+and again at five after the hand-off views were added. Excerpts are in reports/slice-closure-1.txt and the layout
 in img/slice-closure-1.png.
 
 The rebuild under the driver reproduced slice-route-5: the synthesised
@@ -34,18 +35,18 @@ layout (variant ``closure``). A second run of the round, made by hand on
 the same start before the driver's, gave the same database, netlist and
 DEF (equal SHA-256; the SPEF and GDS differ only in their dates).
 
-======================================  ===============  ===============
-Sign-off figure                         slice-route-5    slice-closure-1
-======================================  ===============  ===============
-setup slack, func/SS                    +132.9 ps        +137.8 ps
-hold slack, func/FF                     -6.1 ps (34)     +17.3 ps
-hold slack, func/SS                     +42.7 ps         +45.3 ps
-placed cells                            20,515           21,140
-standard-cell area                      2,512.2 um2      2,558.1 um2
-static IR drop                          0.74%            0.74%
-routed wire                             250,375 um       250,617 um
-verdict                                 SIGNOFF OPEN     SIGNOFF PASS
-======================================  ===============  ===============
+====================  =============  ===============
+Sign-off figure       slice-route-5  slice-closure-1
+====================  =============  ===============
+setup slack, func/SS  +132.9 ps      +137.8 ps
+hold slack, func/FF   -6.1 ps (34)   +17.3 ps
+hold slack, func/SS   +42.7 ps       +45.3 ps
+placed cells          20,515         21,140
+standard-cell area    2,512.2 um2    2,558.1 um2
+static IR drop        0.74%          0.74%
+routed wire           250,375 um     250,617 um
+verdict               SIGNOFF OPEN   SIGNOFF PASS
+====================  =============  ===============
 
 The hold margin of 17.3 ps at the fast corner covers the 6 ps that flat
 timing may read worse inside the top. The round did not touch the clock
@@ -56,10 +57,13 @@ pin) and 54.1 ps at the fast corner, against the aim of about 50 ps
 latest SRAM at 244.6 ps leaves the top 350 ps from its clock port to the
 slice clock pins within the 595 ps insertion limit.
 
-Sign-off passed every check (28 passed; frozen, antenna, rebuilt,
-levels, faults and record not applicable, the last because the run
-wrote runs/signoff.csv)::
+Sign-off passed every check. The run that recorded the figures came
+after ``make handoff-slice``, so that its rebuilt check also compared
+the committed hand-off views (views/base) with the ones just built::
 
-   SIGNOFF PASS hiz_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hiz_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``make scan-shift-slice`` passed on the round's netlist (8 chains, 1,854
+flops, every flop in order).
 
 Not run on this layout: the flat checks, which need the top.

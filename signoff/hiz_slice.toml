@@ -18,3 +18,16 @@ sdc = ["flow/sdc/hiz_slice.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/hiz_slice_shift.sdc"]
+
+# hand-off views (make handoff-slice HANDOFF_REVISION=base), compared with the committed ones
+[[rebuilt]]
+committed = "views/base/hiz_slice.lef"
+built = "build/handoff/base/hiz_slice.lef"
+
+[[rebuilt]]
+committed = "views/base/hiz_slice_*.lib"
+built = "build/handoff/base/hiz_slice_*.lib"
+
+[[rebuilt]]
+committed = "views/base/hiz_slice_*.sdc"
+built = "build/handoff/base/hiz_slice_*.sdc"

@@ -16,6 +16,10 @@ gds = "build/hiz_slice/results/asap7/hiz_slice/$round/6_final.gds"
 start = "build/hiz_slice/results/asap7/hiz_slice/closure/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
 
+# the workload at the revision's period, which sign-off's power check requires
+[power]
+workload = "test=workload +period_ns=1.0"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/hiz_slice.sdc"]
@@ -24,3 +28,16 @@ vars = { HIZ_CLOCK_PERIOD = "1000" }
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/hiz_slice_shift.sdc"]
+
+# hand-off views (make handoff-slice HANDOFF_REVISION=eco), compared with the committed ones
+[[rebuilt]]
+committed = "views/eco/hiz_slice.lef"
+built = "build/handoff/eco/hiz_slice.lef"
+
+[[rebuilt]]
+committed = "views/eco/hiz_slice_*.lib"
+built = "build/handoff/eco/hiz_slice_*.lib"
+
+[[rebuilt]]
+committed = "views/eco/hiz_slice_*.sdc"
+built = "build/handoff/eco/hiz_slice_*.sdc"

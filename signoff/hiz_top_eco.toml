@@ -22,6 +22,10 @@ lef = "build/hiz_slice/views_$round/hiz_slice.lef"
 gds = "build/hiz_slice/results/asap7/hiz_slice/$round/6_final.gds"
 lib = { slow = "build/hiz_slice/views_$round/hiz_slice_slow.lib", fast = "build/hiz_slice/views_$round/hiz_slice_fast.lib", typical = "build/hiz_slice/views_$round/hiz_slice_typical.lib" }
 
+# the workload at the revision's period, which sign-off's power check requires
+[power]
+workload = "test=workload +period_ns=1.0"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/hiz_top.sdc"]
