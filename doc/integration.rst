@@ -156,3 +156,51 @@ Ports                         Edge                  Clock           Budget
 every port in shift mode      as above              100 MHz         2,000 ps
 ``rst_n``, ``s_axi_aresetn``  south                 none            asynchronous
 ============================  ====================  ==============  ============
+
+Hand-off
+--------
+
+Both revisions are delivered from the same slice layout. The base
+revision runs the core clock at 960 MHz and the ECO revision at
+1.0 GHz, with ``s_axi_aclk`` at half the rate in each. Every other
+target, including the port budgets above, is the same in both. The
+views of a revision are built by ``make handoff HANDOFF_REVISION=base``
+or ``eco`` into build/handoff, and the small ones are kept in views/ with
+a manifest of the others.
+
+=========================  ==========================================  ==================
+View                       Contents                                    Kept in
+=========================  ==========================================  ==================
+``hiz_slice.lef``          abstract, pins on M5 at the south and       views/REVISION
+                           north edges, M1 to M6 blocked
+``hiz_slice_slow.lib``,    timing model at the slow and fast corners,  views/REVISION
+``hiz_slice_fast.lib``     each written in a session of its own
+``LEVEL_func.sdc``,        the constraints of each mode as sign-off    views/REVISION
+``LEVEL_shift.sdc``        reads them, port budgets from the built
+                           tree
+``LEVEL.gds``, ``.def``,   layout, netlist and sign-off's extraction   manifest.txt
+``.v``, ``_slow.spef``,    at the slow and fast corners
+``_fast.spef``
+=========================  ==========================================  ==================
+
+The slice's clock reaches its registers 180.0 to 202.9 ps after its
+``clk`` pin and its SRAM clock pins 227.0 to 244.6 ps after it at the
+slow corner, and 109.2 to 163.3 ps at the fast corner, on sign-off's
+extraction (runs/slice-closure-1.rst). The Liberty views give the
+registers' insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path``. The top must bring the four slice clock pins
+within about 20 ps of one another and within about 350 ps of its own
+``clk`` pin, so that every sink of the hierarchy stays within the
+595 ps insertion limit.
+
+The slice's supply pins are VDD and VSS straps on M6. Its static drop
+was 0.74% on the workload at its own feed points, with 6 mW for each
+``fakeram_256x128`` and 3 mW for the ``fakeram_256x64``, within the
+slice's share of 2.0%; the top has 1.0% of the 3% limit.
+
+The slice is signed off for setup and hold in the functional and
+scan-shift modes at the slow (0.63 V, 100 C) and fast corners, with 5%
+on-chip variation, in both revisions
+(runs/slice-closure-1.rst, runs/slice-eco-1.rst). The top is not yet
+signed off in either revision; its open items and their figures are in
+signoff/pending and the README.
