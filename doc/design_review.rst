@@ -200,7 +200,9 @@ findings, and the plan was changed for each.
        own copy of the sequencer's accepting state and the combiner
        registers its region inputs (an RTL change under the freeze).
      - top-place-2 to top-place-4 (unit bounding boxes, -234.0, -230.7
-       and -47.9 ps at placement), top timing at sign-off once routed
+       and -47.9 ps at placement), top-grt-4 and top-grt-5 (global route
+       not yet converged in the top region), top timing at sign-off
+       once routed
    * - 19
      - Each slice's sinks spread over about 101 ps with its SRAM clock
        pins latest, so the flat skew is 140.7 ps. The top's groups are
@@ -211,8 +213,10 @@ findings, and the plan was changed for each.
        its root, one level shallower, and the top's delay buffers are
        spaced so that each drives a wire like a level of the slice's
        tree.
-     - slice-grt-7 (38 ps over the slice's sinks at global route), the
-       flat clock-tree check at both corners, sign-off's clocks check
+     - slice-grt-7 (38 ps over the slice's sinks at global route),
+       slice-closure-1 (64.6 ps routed, so not yet met), top-grt-5 (the
+       top's groups and the slices within 21 ps at the tree), the flat
+       clock-tree check at both corners, sign-off's clocks check
    * - 20
      - The top's grid feeds the west queue macro from M7 straps alone,
        and its static drop is 2.24% against 1.0%, so the levels add to
@@ -231,5 +235,6 @@ findings, and the plan was changed for each.
        stamp of its inputs, the top's stamps holding the slice views and
        GDS, and the top's sign-off refuses a top built against other
        slice views.
-     - stamp tests in the stage driver's record, ``make signoff`` from a
-       clean checkout
+     - stamp tests in the stage driver's record, slice-closure-1 (a
+       clean rebuild of the slice gave the databases of slice-route-5),
+       ``make signoff`` from a clean checkout
