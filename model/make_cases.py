@@ -404,6 +404,57 @@ def unchanged_region(cases, raised):
     return raised
 
 
+def single_bit_steps(cases, raised):
+    """One region per slice raised from 0 to 0xFFFF and lowered back, one
+    bit a step, so that each step changes exactly one bit of the slice's
+    region maximum. A tile at 0xFFFF in the same group keeps the coarser
+    levels from deciding."""
+    cell = 6
+    tiles = dict(raised)
+    targets = []
+    for port in range(4):
+        group = group_of_cell(cell, port)
+        region = region_of_group(group, 0)
+        targets.append((region, tile_in(region, port, port, 5 + port)))
+        tiles[tile_in(region_of_group(group, 3), port, 0, 0)] = 0xFFFF
+    raised = cases.overlay(raised, tiles)
+    cases.settle()
+    value = 0
+    for bit in list(range(16)) * 2:
+        value ^= 1 << bit
+        for _, tile in targets:
+            cases.tile(tile[0], tile[1], value)
+            raised[tile] = value
+        cases.settle()
+        for region, _ in targets:
+            cases.boundary(*region_area(region), REGION_TEST)
+    return raised
+
+
+def window_merges(cases):
+    """Three updates back to back at every port, two tiles and then the
+    whole block, so that the block write merges in the last cycle of the
+    window. Every tile is probed at the written depth."""
+    cell = 9
+    for depth in (0x5A5A, 0xA5A5):
+        blocks = []
+        for port in range(4):
+            region = region_of_group(group_of_cell(cell, port), port)
+            block = tile_in(region, port, 3 - port, 0)
+            blocks.append(block)
+            cases.tile(block[0] + 1, block[1] + 1, 0x3000)
+            cases.tile(block[0] + 2, block[1] + 3, 0x6000)
+            cases.tile(block[0] + 3, block[1], depth, 1)
+        cases.settle()
+        for block in blocks:
+            for index in range(16):
+                tile = (block[0] + index % 4, block[1] + index // 4)
+                cases.boundary(*tile_area(tile), LEVEL_0, decides=False)
+        for block in blocks:
+            cases.tile(block[0], block[1], FLOOR, 1)
+        cases.settle()
+
+
 def boundaries(cases):
     cases.control(0)
     cases.fill(0, 63, 0, 63, FLOOR)
@@ -417,6 +468,8 @@ def boundaries(cases):
 
     raised = neighbour_updates(cases, {})
     raised = unchanged_region(cases, raised)
+    raised = single_bit_steps(cases, raised)
+    window_merges(cases)
     for layout in range(len(CHAINS)):
         raised, probes = chain_layout(cases, raised, layout)
         if layout in (0, 5):

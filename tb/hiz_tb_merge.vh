@@ -156,6 +156,76 @@
         end
     endtask
 
+    // updates offered back to back to one block at every port, from a
+    // given cycle of the frame; the slice takes a new-block update in its
+    // phase and merges the next two in the two cycles after it, so once the
+    // first two fill the port's buffer, the port takes three updates in
+    // consecutive cycles from the cycle after each phase
+    localparam STREAM_FRAMES = 3;
+    localparam STREAM_UPDATES = 2 + 3 * STREAM_FRAMES;
+
+    function [35:0] stream_update(input integer port, input integer index, input integer lead);
+        integer tile;
+        integer tx;
+        integer ty;
+        begin
+            tile = (5 * index + 3 * lead) % 16;
+            tx = 4 * (INFLIGHT_X + port % 2) + tile % 4;
+            ty = 4 * (INFLIGHT_Y + port / 2) + tile / 4;
+            case ((index + lead + port) % 5)
+                0:       stream_update = tile_update(tx, ty, DEPTH_LOWER, 1);
+                1, 3:    stream_update = tile_update(tx, ty, DEPTH_HIGH, 0);
+                default: stream_update = tile_update(tx, ty, DEPTH_LOWER, 0);
+            endcase
+        end
+    endfunction
+
+    task stream_trial(input integer lead);
+        integer port;
+        integer index;
+        integer slot;
+        integer first;
+        integer expected;
+        integer taken;
+        integer tile;
+        begin
+            for (port = 0; port < 4; port = port + 1)
+                for (index = 0; index < STREAM_UPDATES; index = index + 1)
+                    push_update_at(port, stream_update(port, index, lead), next_phase(cycle + 2, lead));
+            wait_updates_taken(400);
+
+            for (port = 0; port < 4; port = port + 1) begin
+                slot = update_source_tail[port] - STREAM_UPDATES;
+                first = update_accept_time[port * UPDATE_SOURCE_SIZE + (slot + 2) % UPDATE_SOURCE_SIZE];
+                if ((first - core_release_cycle - PHASE_DELAY - 4 * port) % 16 != 0) begin
+                    $display("BENCH FAIL cycle %0d third update of a stream to one block taken at port %0d %0d cycles after the core reset release, not in the cycle after the slice's phase",
+                             cycle, port, first - core_release_cycle);
+                    bench_fail;
+                end
+                for (index = 3; index < STREAM_UPDATES; index = index + 1) begin
+                    expected = first + 16 * ((index - 2) / 3) + (index - 2) % 3;
+                    taken = update_accept_time[port * UPDATE_SOURCE_SIZE + (slot + index) % UPDATE_SOURCE_SIZE];
+                    if (taken != expected) begin
+                        $display("BENCH FAIL cycle %0d update %0d of a stream to one block taken at port %0d in cycle %0d, expected %0d with the merges of its frame",
+                                 cycle, index, port, taken, expected);
+                        bench_fail;
+                    end
+                end
+            end
+
+            // every tile at the merged depth
+            settle;
+            for (port = 0; port < 4; port = port + 1)
+                for (tile = 0; tile < 16; tile = tile + 1)
+                    push_box(32 * (INFLIGHT_X + port % 2) + 8 * (tile % 4), 32 * (INFLIGHT_X + port % 2) + 8 * (tile % 4) + 7,
+                             32 * (INFLIGHT_Y + port / 2) + 8 * (tile / 4), 32 * (INFLIGHT_Y + port / 2) + 8 * (tile / 4) + 7,
+                             DEPTH_PROBE);
+            wait_results(1000);
+            fill_blocks(INFLIGHT_X, INFLIGHT_X + 1, INFLIGHT_Y, INFLIGHT_Y + 1, DEPTH_LOW);
+            settle;
+        end
+    endtask
+
     task run_merge;
         integer port;
         integer site;
@@ -173,6 +243,8 @@
             for (kind = 0; kind < INFLIGHT_KINDS; kind = kind + 1)
                 for (offset = 0; offset < 4; offset = offset + 1)
                     inflight_trial(kind, 4 * offset + kind % 4);
+            for (offset = 0; offset < 16; offset = offset + 1)
+                stream_trial(offset);
 
             for (port = 0; port < 4; port = port + 1)
                 for (site = 0; site < 4; site = site + 1) begin

@@ -70,6 +70,13 @@
     integer    core_resets = 0;
     integer    core_resets_seen = 0;
     reg        core_in_reset = 1'b1;
+    integer    core_release_cycle = 0;
+
+    // the slice's own reset register releases at the fourth edge after
+    // rst_n rises and its frame starts there; a new-block update is taken
+    // at the end of the slice's phase, and the freed buffer entry takes the
+    // next update at the port one edge later
+    localparam PHASE_DELAY = 5;
 
     // event counts as the block should count them
     integer    count_boxes = 0;
@@ -156,6 +163,7 @@
             core_resets = 0;
             core_resets_seen = 0;
             core_in_reset = 1;
+            core_release_cycle = 0;
             count_boxes = 0;
             count_culled = 0;
             count_errors = 0;
@@ -443,6 +451,7 @@
 
             if (core_in_reset && rst_n) begin
                 core_in_reset = 0;
+                core_release_cycle = cycle;
                 clear_shortest_end = cycle + 256;
             end
 

@@ -44,6 +44,33 @@
         end
     endtask
 
+    localparam PHASE_UPDATES = 6;
+
+    task check_update_phases(input integer row);
+        integer port;
+        integer index;
+        integer slot;
+        integer taken;
+        begin
+            for (port = 0; port < 4; port = port + 1)
+                for (index = 0; index < PHASE_UPDATES; index = index + 1)
+                    push_update_at(port, tile_update(4 * (2 * index + port % 2), 4 * (2 * row + port / 2), DEPTH_NEAR, 1), 0);
+            wait_updates_taken(400);
+
+            // the first two fill the buffer without waiting
+            for (port = 0; port < 4; port = port + 1)
+                for (index = 2; index < PHASE_UPDATES; index = index + 1) begin
+                    slot = port * UPDATE_SOURCE_SIZE + (update_source_tail[port] - PHASE_UPDATES + index) % UPDATE_SOURCE_SIZE;
+                    taken = update_accept_time[slot] - core_release_cycle;
+                    if ((taken - PHASE_DELAY - 4 * port) % 16 != 0) begin
+                        $display("BENCH FAIL cycle %0d new-block update taken at port %0d %0d cycles after the core reset release, outside the slice's phase",
+                                 cycle, port, taken);
+                        bench_fail;
+                    end
+                end
+        end
+    endtask
+
     task apply_reset(input integer kind, input integer length);
         case (kind)
             RESET_CORE: reset_core(length);
@@ -223,6 +250,14 @@
             axi_write(ADDRESS_CLEAR, 1, 4'hf, ORDER_TOGETHER, response, done);
             wait_clear_end;
             expect_no_clear(300);
+            check_counters;
+
+            // the frame restarts at each release, and the four lengths move the release across the old frame
+            for (offset = 0; offset < 4; offset = offset + 1) begin
+                reset_core(16 + offset);
+                wait_clear_end;
+                check_update_phases(offset);
+            end
             check_counters;
         end
     endtask

@@ -136,8 +136,13 @@ Known weaknesses, not yet mended:
 - `read_slang` elaborated a variable part-select inside an `always`
   block differently from the RTL simulation. `hiz_bank_rmw` uses
   explicit selects there instead.
-- Two mutants survive because no port can show them: an idle bank read
-  and a write to a queue slot that is rewritten before it is read.
+- Four mutants survive because no port can show them: in the top's draw
+  an idle bank read and a write to a queue slot that is rewritten
+  before it is read; in the slice's control draw the merge window's
+  reset (the window empties within two cycles of a reset that lasts 16)
+  and a level-1 word that loads in every cycle (the level-1 RAM holds
+  its read until the word is used). Recording every core port in all
+  twelve runs with each of the last two built in showed no difference.
 - `hiz_block_query` returns a verdict for boxes without blocks of the
   slice, which the top never sends, so its `no_read` term is not
   observable from the top's bench.
