@@ -26,11 +26,13 @@ instance and the ECO revision of the slice also ends `SIGNOFF PASS`
 (runs/slice-eco-1.rst).
 
 The top (716.04 x 213.57 um, 3.35:1, within the 153,000 um2 ceiling)
-has no routed layout in its new outline. Its global route overflowed
-twice in the top region and over the slices (top-grt-3, top-grt-4); the
-fixes of top-grt-4 (no rows between the slices, a lower target density,
-the core reset synchroniser beside the clock divider, a clock balance
-without overshoot, a faster trunk) were judged in top-grt-5. The top's
+is not yet routed and signed off in its new outline. Its global route
+overflowed in the top region and over the slices (top-grt-3 to -5)
+until the channels lost their rows, the target density came down to
+0.45, and the combiner's selection of four group maxima moved beside
+the registers that it reads; top-grt-6 then converged with no overflow
+and repair left setup at -28.4 ps on 7 endpoints and hold at -2.5 ps,
+the flow's estimates. Its detailed routing is the next run. The top's
 last routed layout and sign-off (top-route-1) belong to the earlier,
 narrower slice. The figures below come from the runs named, made at the
 commits that their records give.
@@ -44,17 +46,17 @@ global routes are the flow's estimates.
 | Target | Specified | Measured | Run | State |
 |---|---|---|---|---|
 | core clock, slice | 960 MHz, slack >= 0 | setup +137.8 ps at func/SS; hold +17.3 ps at FF | slice-closure-1 | met (SIGNOFF PASS) |
-| core clock, top | 960 MHz, slack >= 0 | -38.6 ps on 4 endpoints at placement (ideal clocks) with the wider top region; earlier floorplan -136.3 ps after the tree, global route overflowed; not routed | top-place-5, top-grt-3 | open (signoff/pending) |
+| core clock, top | 960 MHz, slack >= 0 | -28.4 ps on 7 endpoints (TNS -132.4 ps) and hold -2.5 ps after global route, the flow's estimates; not yet routed | top-grt-6 | open (signoff/pending) |
 | ECO revision, slice | 1.0 GHz, at most 4% of instances a round | setup +97.5 ps at func/SS, hold +17.2 ps at FF; 0 instances changed | slice-eco-1 | met (SIGNOFF PASS) |
 | ECO revision, top | 1.0 GHz | not run: the base top is not routed | | open |
 | boxes decided at the coarse levels | >= 1.0 per cycle | 1.000 | bench workload, slice-closure-1 sign-off | met in the bench |
 | block queries per slice | >= 1.0 per cycle | 1.000 (0.980 with updates) | bench workload, slice-closure-1 sign-off | met in the bench |
 | new-block update interval | <= 16 cycles | 16 | bench workload, slice-closure-1 sign-off | met in the bench |
 | update to the coarse levels | <= 15 cycles from the slice port | 14 (level 4 written in cycle 13) | combiner message model, make model (bound 14 passes, 13 fails) | met in the model |
-| insertion delay | <= 595 ps, flat | not measured; about 665 ps estimated at global route | top-grt-2 | open (signoff/pending) |
+| insertion delay | <= 595 ps, flat | not measured; about 612 ps estimated (slice clock pins at about 367 ps at the tree, the slice's SRAMs 244.6 ps after them) | top-grt-6, slice-closure-1 | open (signoff/pending) |
 | skew | <= 100 ps, flat | not measured; the slice's own sinks spread over 64.6 ps (SRAMs latest) | slice-closure-1 | open (signoff/pending) |
 | port registers near the clock mean | sign-off's clocks check | slice pass (10 of 10) | slice-closure-1 | met at the slice |
-| SLVT share | <= 28% of cells | slice 17.7% of 21,140 (scripts/slvt_share.tcl); top 22.6% after its tree (not routed) | slice-closure-1, top-grt-5 | met at the slice |
+| SLVT share | <= 28% of cells | slice 17.7% of 21,140 (scripts/slvt_share.tcl); top 22.8% after its tree (not routed) | slice-closure-1, top-grt-6 | met at the slice |
 | slice starting utilization | 52% (standard cells, taps and macros over the core) | 51.9% at the floorplan (scripts/utilization.tcl) | slice-closure-1 | met |
 | slice die area | <= 28,600 um2 | 28,343.5 um2 (155.52 x 182.25 um) | slice-closure-1 | met |
 | top die area and ratio | <= 153,000 um2, 2.7 to 3.4 | 152,925 um2, 3.35 (716.04 x 213.57 um) | top-place-5 | met at placement |
@@ -93,14 +95,14 @@ sign-off's rebuilt check compares them with each new build.
 
 Open, each listed in signoff/pending with its figure:
 
-- The top's routing and timing in the new outline. Its global route
-  has not converged in the top region, where the coarse test's compare
-  trees and the 1,024-bit group maxima meet (top-grt-3, -4 and -5). The
-  crossings over the slices are gone since the channels lost their
-  rows, and the tree now balances every group and the slices within
-  21 ps with placement parasitics, but the combiner's region-update
-  inputs from the east slice, the fourth slice's event counters and the
-  AXI outputs need attention once it routes (runs/top-grt-5.rst).
+- The top's routing and timing in the new outline. Global routing
+  converged in top-grt-6 after three runs that overflowed (top-grt-3 to
+  -5), with setup at -28.4 ps on 7 endpoints and hold at -2.5 ps after
+  repair; detailed routing, sign-off and a closing round are next. The
+  tree balances every group and the slices within 24 ps with placement
+  parasitics, but brings the slice clock pins at about 367 ps, so the
+  slices' SRAMs would come about 17 ps past the 595 ps insertion limit
+  (runs/top-grt-6.rst).
 - The flat insertion delay and skew, flat timing, the top's IR drop and
   the IR sum, none measured in the new outline. The slice's latest SRAM
   clock pin lies 244.6 ps after its clock pin, so the slice clock pins
