@@ -42,7 +42,8 @@ top-place-5      a4b0594  placement       -38.6   -77.6     -4.2   n/r          
 top-grt-4        71cbf7a  global route    -151.1  n/r       -23.8  12,298 (it.10)  n/a  n/r    top-grt-4.rst, stopped
 slice-closure-1  2ade9fb  final (ECO)     +137.8  0         +17.3  none            0    2,558  slice-closure-1.rst, SIGNOFF PASS
 top-grt-5        3fb4aaf  global route    -52.7   n/r       +7.1   5,731 (it.15)   n/a  n/r    top-grt-5.rst, stopped
-top-grt-6        86411aa  global route    -28.4   -132.4    -2.5   none            n/a  n/r    top-grt-6.rst, routed next
+top-grt-6        86411aa  global route    -28.4   -132.4    -2.5   none            n/a  n/r    top-grt-6.rst, routed in top-route-2
+top-route-2      86411aa  detailed route  -94.5   -960.0    -43.9  n/a             0    n/r    top-route-2.rst, flow estimate
 ===============  =======  ==============  ======  ========  =====  ==============  ===  =====  ==================================
 
 n/a: the stage does not have the figure. n/r: not recorded by that run.

@@ -30,11 +30,12 @@ is not yet routed and signed off in its new outline. Its global route
 overflowed in the top region and over the slices (top-grt-3 to -5)
 until the channels lost their rows, the target density came down to
 0.45, and the combiner's selection of four group maxima moved beside
-the registers that it reads; top-grt-6 then converged with no overflow
-and repair left setup at -28.4 ps on 7 endpoints and hold at -2.5 ps,
-the flow's estimates. Its detailed routing is the next run. The top's
-last routed layout and sign-off (top-route-1) belong to the earlier,
-narrower slice. The figures below come from the runs named, made at the
+the registers that it reads; top-grt-6 then converged with no overflow.
+Detailed routing of it ended without a violation (top-route-2), but the
+flow's final report reads setup at -94.5 ps on 46 endpoints, 163 hold
+misses and 208 slew misses, on the flow's own extraction. Sign-off has
+not been run on it; the top's last sign-off (top-route-1) belongs to the
+earlier, narrower slice. The figures below come from the runs named, made at the
 commits that their records give.
 
 ## Targets and results
@@ -46,7 +47,7 @@ global routes are the flow's estimates.
 | Target | Specified | Measured | Run | State |
 |---|---|---|---|---|
 | core clock, slice | 960 MHz, slack >= 0 | setup +137.8 ps at func/SS; hold +17.3 ps at FF | slice-closure-1 | met (SIGNOFF PASS) |
-| core clock, top | 960 MHz, slack >= 0 | -28.4 ps on 7 endpoints (TNS -132.4 ps) and hold -2.5 ps after global route, the flow's estimates; not yet routed | top-grt-6 | open (signoff/pending) |
+| core clock, top | 960 MHz, slack >= 0 | routed without a violation; setup -94.5 ps on 46 endpoints (TNS -960.0 ps), 163 hold misses, in the flow's final report, not sign-off's | top-route-2 | open (signoff/pending) |
 | ECO revision, slice | 1.0 GHz, at most 4% of instances a round | setup +97.5 ps at func/SS, hold +17.2 ps at FF; 0 instances changed | slice-eco-1 | met (SIGNOFF PASS) |
 | ECO revision, top | 1.0 GHz | not run: the base top is not routed | | open |
 | boxes decided at the coarse levels | >= 1.0 per cycle | 1.000 | bench workload, slice-closure-1 sign-off | met in the bench |
@@ -95,10 +96,12 @@ sign-off's rebuilt check compares them with each new build.
 
 Open, each listed in signoff/pending with its figure:
 
-- The top's routing and timing in the new outline. Global routing
-  converged in top-grt-6 after three runs that overflowed (top-grt-3 to
-  -5), with setup at -28.4 ps on 7 endpoints and hold at -2.5 ps after
-  repair; detailed routing, sign-off and a closing round are next. The
+- The top's timing in the new outline. Global routing converged in
+  top-grt-6 after three runs that overflowed (top-grt-3 to -5), and
+  detailed routing ended without a violation (top-route-2), but the
+  flow's final report reads setup at -94.5 ps on 46 endpoints, 163 hold
+  misses and 208 slew misses; sign-off, the diagnosis of what routing
+  made worse and a closing round are next. The
   tree balances every group and the slices within 24 ps with placement
   parasitics, but brings the slice clock pins at about 367 ps, so the
   slices' SRAMs would come about 17 ps past the 595 ps insertion limit
