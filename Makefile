@@ -4,7 +4,7 @@ SHELL := /bin/bash
 # sign-off runs at the flow's thread count
 JOBS = $(HIZ_CORES)
 SLICE_RESULTS := build/hiz_slice/results/asap7/hiz_slice/base
-SLICE_LAYOUT := build/hiz_slice/results/asap7/hiz_slice/$(HIZ_SLICE_LAYOUT)
+SLICE_LAYOUT = build/hiz_slice/results/asap7/hiz_slice/$(HIZ_SLICE_LAYOUT)
 TOP_RESULTS := build/hiz_top/results/asap7/hiz_top/base
 
 include flow/flow.mk
@@ -46,7 +46,7 @@ ci: function ci-flow
 power-sources:
 	$(call hiz_run,hiz_slice,$(HIZ_ROOT)/scripts/power_sources.tcl,power_sources) HIZ_ODB=$(SLICE_LAYOUT)/6_final.odb \
 	  HIZ_FEED_LAYER=M6 HIZ_FEED_PITCH=10.8 HIZ_FEED_OFFSET=2.0 HIZ_FEED_FILE=$(HIZ_ROOT)/signoff/hiz_slice.sources.toml
-	$(call hiz_run,hiz_top,$(HIZ_ROOT)/scripts/power_sources.tcl,power_sources) HIZ_ODB=$(TOP_RESULTS)/6_final.odb \
+	$(call hiz_run,hiz_top,$(HIZ_ROOT)/scripts/power_sources.tcl,power_sources) HIZ_ODB=$(hiz_top_final)/6_final.odb \
 	  HIZ_FEED_LAYER=M7 HIZ_FEED_PITCH=21.6 HIZ_FEED_OFFSET=10.8 HIZ_FEED_FILE=$(HIZ_ROOT)/signoff/hiz_top.sources.toml
 
 # sign-off: both levels to GDS from a clean build, then every check; each step runs even when an earlier one fails
@@ -56,7 +56,7 @@ signoff-layout:
 	rm -rf build/hiz_slice build/hiz_top build/signoff build/handoff
 	$(MAKE) slice-closure
 	$(MAKE) slice-views
-	$(MAKE) top-final
+	$(MAKE) top-closure
 	$(MAKE) power-sources
 	$(MAKE) handoff-slice handoff-top
 

@@ -7,13 +7,15 @@ ECO_ROUTE ?= touched
 ECO_LIMIT ?= 4
 # core clock period of the revision, in ps; the 1.0 GHz revision's rounds give 1000
 ECO_PERIOD ?=
+# 1 lets a closing round of the base revision take buffers out; timing ECO rounds add and resize only
+ECO_REMOVE_BUFFERS ?= 0
 
 hiz_variant = $(HIZ_BUILD)/$(1)/results/asap7/$(1)/$(2)
 
 # start database, sign-off's extraction of it and the constraints, by level unless given;
 # a round starts from the signed-off layout of its level unless ECO_FROM names another variant
 eco_from_hiz_slice = $(HIZ_SLICE_LAYOUT)
-eco_from_hiz_top = base
+eco_from_hiz_top = $(HIZ_TOP_LAYOUT)
 eco_start = $(or $(ECO_START),$(call hiz_variant,$(1),$(or $(ECO_FROM),$(eco_from_$(1))))/6_final.odb)
 eco_parasitics = $(or $(ECO_PARASITICS),$(HIZ_BUILD)/signoff/$(1)/parasitics)
 eco_sdc = $(or $(ECO_SDC),$(HIZ_ROOT)/flow/sdc/$(1).sdc)
@@ -28,11 +30,12 @@ eco_top_slice = HIZ_SLICE_VIEWS=$(ECO_SLICE_VIEWS) \
 eco_clock = $(if $(ECO_PERIOD),HIZ_CLOCK_PERIOD=$(ECO_PERIOD))
 eco_round = $(call hiz_run,$(1),$(HIZ_ROOT)/flow/scripts/eco.tcl,eco) FLOW_VARIANT=$(ECO_VARIANT) $(2) $(eco_clock) \
     HIZ_ECO_START=$(call eco_start,$(1)) HIZ_ECO_PARASITICS=$(call eco_parasitics,$(1)) \
-    HIZ_ECO_SDC=$(call eco_sdc,$(1)) HIZ_ECO_REPAIRS='$(ECO_REPAIRS)' HIZ_ECO_LIMIT=$(ECO_LIMIT) HIZ_ECO_ROUTE=$(ECO_ROUTE) && \
+    HIZ_ECO_SDC=$(call eco_sdc,$(1)) HIZ_ECO_REPAIRS='$(ECO_REPAIRS)' HIZ_ECO_LIMIT=$(ECO_LIMIT) HIZ_ECO_ROUTE=$(ECO_ROUTE) \
+    HIZ_ECO_REMOVE_BUFFERS=$(ECO_REMOVE_BUFFERS) && \
   cp $(call hiz_variant,$(1),$(ECO_VARIANT))/6_1_fill.sdc $(call hiz_variant,$(1),$(ECO_VARIANT))/6_final.sdc && \
   $(call hiz_orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) $(2) $(eco_clock) do-6_report do-gds
 
-.PHONY: slice-closure slice-eco slice-eco-views top-eco eco-count eco-count-bad
+.PHONY: slice-closure top-closure slice-eco slice-eco-views top-eco eco-count eco-count-bad
 
 # the base revision's closing round: sign-off's extraction of the routed slice, then a round on it for the
 # last hold misses, which only the routed clock wires show (runs/slice-closure-1.rst)
@@ -52,6 +55,35 @@ slice-closure: slice-final
 
 slice-eco:
 	$(call eco_round,hiz_slice)
+
+# the top's closing rounds. The tree step balances the groups with placement parasitics, which the routed top
+# missed by up to 85 ps, and placement repair left bus buffers in the north band, so the first round balances the
+# groups again from sign-off's extraction and brings those buffers back beside their pins, then repairs slew,
+# setup and hold and reroutes every net. Moved cells' nets have no extraction in that round, so a second round
+# repairs from a fresh extraction and reroutes what it changed. Both may take buffers out, hold buffers on the
+# port paths among them (runs/top-closure-1.rst)
+TOP_CLOSURE_LIMIT ?= 8
+# a delay buffer beside its driver on the routed top, at the slow corner
+export HIZ_PAD_STAGE_ROUTED = 20
+top_start_signoff = $(HIZ_BUILD)/signoff/hiz_top.start
+top_round_signoff = $(HIZ_BUILD)/signoff/hiz_top.round1
+top_closure_args = root=$(HIZ_ROOT) label='hiz_top closing round' stamp=$(hiz_top_final)/6_final.stamp \
+  result='$(addprefix $(hiz_top_final)/,6_final.odb 6_final.gds 6_final.spef 6_final.v)' \
+  previous=$(call hiz_stamp,hiz_top,final) \
+  config=$(HIZ_ROOT)/flow/hiz_top/config.mk variables='SDC_FILE PRE_GLOBAL_ROUTE_TCL HIZ_BLOCK_VIEW' \
+  inputs='$(addprefix $(HIZ_ROOT)/flow/scripts/,eco.tcl clock_rebalance.tcl strays.tcl) $(HIZ_ROOT)/scripts/eco_changes.tcl' \
+  $(hiz_settings) setting=ECO_LIMIT=$(TOP_CLOSURE_LIMIT) slice='$(hiz_slice_files)'
+
+top-closure: top-final
+	$(call hiz_staged,$(hiz_top_final)/6_final.stamp,$(top_closure_args), \
+	  cd $(HIZ_ROOT) && signoff run signoff/hiz_top.toml -D layout=base --only parasitics -j $(HIZ_CORES) --out $(top_start_signoff) && \
+	  $(MAKE) --no-print-directory -f $(HIZ_ROOT)/flow/flow.mk top-eco ECO_VARIANT=closure1 ECO_FROM=base \
+	    ECO_REPAIRS='clock strays design setup hold' ECO_ROUTE=all ECO_REMOVE_BUFFERS=1 ECO_LIMIT=$(TOP_CLOSURE_LIMIT) \
+	    ECO_PARASITICS=$(top_start_signoff)/parasitics && \
+	  signoff run signoff/hiz_top.toml -D layout=closure1 --only parasitics -j $(HIZ_CORES) --out $(top_round_signoff) && \
+	  $(MAKE) --no-print-directory -f $(HIZ_ROOT)/flow/flow.mk top-eco ECO_VARIANT=$(HIZ_TOP_LAYOUT) ECO_FROM=closure1 \
+	    ECO_REPAIRS='design setup hold' ECO_ROUTE=touched ECO_REMOVE_BUFFERS=1 ECO_LIMIT=$(TOP_CLOSURE_LIMIT) \
+	    ECO_PARASITICS=$(top_round_signoff)/parasitics)
 
 # slice abstract of a round, for the top's round
 slice-eco-views:

@@ -8,7 +8,7 @@ handoff_committed = $(HIZ_ROOT)/views/$(HANDOFF_REVISION)
 
 # layout variant, sign-off folder and slice views of each revision
 handoff_variant_base_hiz_slice = $(HIZ_SLICE_LAYOUT)
-handoff_variant_base_hiz_top = base
+handoff_variant_base_hiz_top = $(HIZ_TOP_LAYOUT)
 handoff_variant_eco_hiz_slice = $(ECO_VARIANT)
 handoff_variant_eco_hiz_top = $(ECO_VARIANT)
 handoff_signoff_base = $(HIZ_BUILD)/signoff/$(1)
@@ -17,12 +17,12 @@ handoff_views_base = $(HIZ_SLICE_VIEWS)
 handoff_views_eco = $(HIZ_BUILD)/hiz_slice/views_$(ECO_VARIANT)
 handoff_clock_eco = HIZ_CLOCK_PERIOD=1000
 
-# the levels whose views are copied and committed; the top's join once it has a routed layout
+# the levels whose views are copied and committed
 HANDOFF_LEVELS ?= hiz_slice hiz_top
 
 # the run records whose layouts the views come from, for the manifest
 HANDOFF_RUN_hiz_slice ?= slice-closure-1
-HANDOFF_RUN_hiz_top ?= none
+HANDOFF_RUN_hiz_top ?= top-closure-1
 
 handoff_variant = $(call hiz_variant,$(1),$(handoff_variant_$(HANDOFF_REVISION)_$(1)))
 handoff_signoff = $(call handoff_signoff_$(HANDOFF_REVISION),$(1))

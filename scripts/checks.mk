@@ -4,7 +4,7 @@ HIZ_CHECK_CORES := $(HIZ_CORES)
 # final layouts by default, or a placed or clock-tree stage through check-views
 CHECK_STAGE ?= 6_final
 CHECK_SLICE_ODB ?= $(if $(filter 6_final,$(CHECK_STAGE)),$(hiz_slice_final),$(call hiz_results,hiz_slice))/$(CHECK_STAGE).odb
-CHECK_TOP_ODB ?= $(call hiz_results,hiz_top)/$(CHECK_STAGE).odb
+CHECK_TOP_ODB ?= $(if $(filter 6_final,$(CHECK_STAGE)),$(hiz_top_final),$(call hiz_results,hiz_top))/$(CHECK_STAGE).odb
 CHECK_SLICE_FLOORPLAN ?= $(call hiz_results,hiz_slice)/2_floorplan.odb
 CHECK_TOP_FLOORPLAN ?= $(call hiz_results,hiz_top)/2_floorplan.odb
 CHECK_SLICE_REPORT ?= $(HIZ_BUILD)/signoff/hiz_slice/report.json

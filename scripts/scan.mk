@@ -3,12 +3,12 @@ SCAN_BUILD := $(SCAN_ROOT)/build/scan_shift
 SCAN_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 SCAN_THREADS ?= 4
 
-SCAN_VARIANT ?= base
+SCAN_VARIANT ?= closure
 SCAN_SLICE_VARIANT ?= closure
 SCAN_SLICE_NETLIST ?= $(SCAN_ROOT)/build/hiz_slice/results/asap7/hiz_slice/$(SCAN_SLICE_VARIANT)/6_final.v
 SCAN_SLICE_CHAINS ?= $(SCAN_ROOT)/build/hiz_slice/results/asap7/hiz_slice/base/scan_chains.txt
 SCAN_TOP_NETLIST ?= $(SCAN_ROOT)/build/hiz_top/results/asap7/hiz_top/$(SCAN_VARIANT)/6_final.v
-SCAN_TOP_CHAINS ?= $(dir $(SCAN_TOP_NETLIST))scan_chains.txt
+SCAN_TOP_CHAINS ?= $(SCAN_ROOT)/build/hiz_top/results/asap7/hiz_top/base/scan_chains.txt
 
 SCAN_CELLS := $(SCAN_BUILD)/asap7_cells.v
 SCAN_MODELS := $(wildcard $(SCAN_ROOT)/models/*.v)

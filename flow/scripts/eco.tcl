@@ -14,9 +14,14 @@ read_db $start_database
 set block [ord::get_db_block]
 set level [$block getName]
 
-# sign-off's extraction, one file a corner
-read_spef -corner slow $parasitics/SS.spef
-read_spef -corner fast $parasitics/FF.spef
+# sign-off's extraction, one file a corner. Its divider is '|', since instance names hold '/'; read with the
+# default divider, the nets of the top's delay buffers behind the AXI clock gate came without parasitics and their
+# registers read 134 ps early (runs/top-closure-1.rst)
+foreach {corner file} [list slow $parasitics/SS.spef fast $parasitics/FF.spef] {
+  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
+  read_spef -corner $corner $file
+  sta::set_path_divider /
+}
 
 # port budgets follow the built tree, so the constraints come after the parasitics
 # scan_en and test_mode are held low as at sign-off, since the flow's free scan controls would draw hold buffers
@@ -62,12 +67,26 @@ global_route -start_incremental
 set ::env(SKIP_PIN_SWAP) 1
 set ::env(SKIP_GATE_CLONING) 1
 set ::env(SKIP_BUFFER_REMOVAL) 1
+# the base revision's closing round may also take out buffers on failing setup paths, hold buffers among them;
+# a timing ECO round may not
+if {[info exists ::env(HIZ_ECO_REMOVE_BUFFERS)] && $::env(HIZ_ECO_REMOVE_BUFFERS)} {
+  set ::env(SKIP_BUFFER_REMOVAL) 0
+}
 set repairs $::env(HIZ_ECO_REPAIRS)
 set limit $::env(HIZ_ECO_LIMIT)
 foreach repair $repairs {
   switch $repair {
+    clock {
+      source $::env(HIZ_ROOT)/flow/scripts/clock_rebalance.tcl
+    }
+    strays {
+      source $::env(HIZ_ROOT)/flow/scripts/strays.tcl
+    }
     design {
+      # slew and capacitance hold in shift mode too, so the scan controls' trees are repaired with them free
+      unset_case_analysis [get_ports {scan_en test_mode}]
       repair_design_helper
+      set_case_analysis 0 [get_ports {scan_en test_mode}]
     }
     setup {
       repair_timing_helper -setup
@@ -76,7 +95,7 @@ foreach repair $repairs {
       repair_timing_helper -hold -max_buffer_percent $limit
     }
     default {
-      utl::error FLW 941 "eco: no repair named $repair (design, setup, hold)"
+      utl::error FLW 941 "eco: no repair named $repair (clock, strays, design, setup, hold)"
     }
   }
 }
@@ -93,6 +112,9 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[info exists ::hiz_moved] && $name in $::hiz_moved} {
     continue
   }
   set before [[ord::get_db] findMaster [dict get $start $name]]
@@ -129,6 +151,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+if {[info exists ::hiz_rebalance_nets]} {
+  foreach net $::hiz_rebalance_nets {
+    dict set touched [$net getName] $net
+  }
+}
 set rerouted 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -151,6 +178,47 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+# wires of every net on a cell whose pin the router found no access to, and on the cells beside it, are taken up,
+# since an untouched neighbour's wire can cover the pin once a new cell stands next to it
+proc eco_free_pins {route_log} {
+  set block [ord::get_db_block]
+  set channel [open $route_log]
+  set text [read $channel]
+  close $channel
+  set margin [ord::microns_to_dbu 1.0]
+  set freed 0
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set name [file dirname $pin]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set west [expr {[$box xMin] - $margin}]
+    set east [expr {[$box xMax] + $margin}]
+    set south [expr {[$box yMin] - $margin}]
+    set north [expr {[$box yMax] + $margin}]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < $west || [$other_box xMin] > $east || [$other_box yMax] < $south || [$other_box yMin] > $north} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr freed
+        }
+      }
+    }
+  }
+  puts "eco: wires of $freed nets around pins without access taken up"
+  return $freed
+}
+
 proc eco_route {pass args} {
   set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
   set route_log $::env(REPORTS_DIR)/eco_route_$pass.log
@@ -163,6 +231,7 @@ proc eco_route {pass args} {
       utl::error FLW 944 "eco: detailed routing stopped: $message"
     }
     puts "eco: routing pass $pass stopped on a pin without access point"
+    eco_free_pins $route_log
     return -1
   }
   set violations 0
@@ -177,11 +246,14 @@ proc eco_route {pass args} {
 
 # the router keeps the wires of untouched nets, and where a new wire meets one of them its count of violations
 # stalls after about three iterations; on this slice it also stopped on a pin of an untouched net without an
-# access point (DRT-1231). Either way every signal wire is taken up and routed again along its own guides.
+# access point (DRT-1231), which up to two more tries with the wires around such pins taken up may clear.
+# Otherwise every signal wire is taken up and routed again along its own guides.
 # HIZ_ECO_ROUTE=all goes straight to the second pass
 set violations -1
 if {$::env(HIZ_ECO_ROUTE) eq "touched"} {
-  set violations [eco_route 1 {*}$route_args -droute_end_iter 4]
+  for {set attempt 0} {$attempt < 3 && $violations < 0} {incr attempt} {
+    set violations [eco_route 1 {*}$route_args -droute_end_iter 4]
+  }
 }
 if {$violations != 0} {
   set count 0
