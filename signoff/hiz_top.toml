@@ -2,10 +2,14 @@ include = ["signoff/hiz_top.limits.toml", "signoff/hiz_top.sources.toml", "signo
 design = "designs/hiz_top.json"
 patience = 4
 
+# the layout signed off is the closing rounds'; the routed flow result is read as variant "base"
+[vars]
+layout = "closure"
+
 [files]
 synth = "build/hiz_top/results/asap7/hiz_top/base/1_2_yosys.v"
-odb = "build/hiz_top/results/asap7/hiz_top/base/6_final.odb"
-gds = "build/hiz_top/results/asap7/hiz_top/base/6_final.gds"
+odb = "build/hiz_top/results/asap7/hiz_top/$layout/6_final.odb"
+gds = "build/hiz_top/results/asap7/hiz_top/$layout/6_final.gds"
 
 # the slice as the closing round left it, and its abstract
 [[macro]]
@@ -21,3 +25,4 @@ sdc = ["flow/sdc/hiz_top.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/hiz_top_shift.sdc"]
+
