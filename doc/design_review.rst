@@ -200,9 +200,9 @@ findings, and the plan was changed for each.
        own copy of the sequencer's accepting state and the combiner
        registers its region inputs (an RTL change under the freeze).
      - top-place-2 to top-place-4 (unit bounding boxes, -234.0, -230.7
-       and -47.9 ps at placement), top-grt-4 and top-grt-5 (global route
-       not yet converged in the top region), top timing at sign-off
-       once routed
+       and -47.9 ps at placement), top-grt-6 (global route converged),
+       top-closure-1 (the level-2 and region-update paths met after
+       round 1; the tile-update counters not yet)
    * - 19
      - Each slice's sinks spread over about 101 ps with its SRAM clock
        pins latest, so the flat skew is 140.7 ps. The top's groups are
@@ -214,9 +214,9 @@ findings, and the plan was changed for each.
        spaced so that each drives a wire like a level of the slice's
        tree.
      - slice-grt-7 (38 ps over the slice's sinks at global route),
-       slice-closure-1 (64.6 ps routed, so not yet met), top-grt-5 (the
-       top's groups and the slices within 21 ps at the tree), the flat
-       clock-tree check at both corners, sign-off's clocks check
+       slice-closure-1 (64.6 ps routed, so not yet met), top-closure-1
+       (flat skew 97.4 ps at SS and 100.9 ps at FF after the groups were
+       balanced again on the routed top; sign-off's clocks check passed)
    * - 20
      - The top's grid feeds the west queue macro from M7 straps alone,
        and its static drop is 2.24% against 1.0%, so the levels add to
@@ -224,7 +224,8 @@ findings, and the plan was changed for each.
      - serious
      - The top region gets an M5 and M6 grid of its own and grids over
        its macros.
-     - IR check at sign-off, the IR sum
+     - IR check at sign-off, the IR sum; top-closure-1 (2.90% at slice
+       2's own node, 1.71% at the west queue macro, so not yet met)
    * - 21
      - A slice run at six threads needed 952 hold buffers where one at
        eight needed 107, and the top was placed, routed and merged

@@ -44,6 +44,8 @@ slice-closure-1  2ade9fb  final (ECO)     +137.8  0         +17.3  none         
 top-grt-5        3fb4aaf  global route    -52.7   n/r       +7.1   5,731 (it.15)   n/a  n/r    top-grt-5.rst, stopped
 top-grt-6        86411aa  global route    -28.4   -132.4    -2.5   none            n/a  n/r    top-grt-6.rst, routed in top-route-2
 top-route-2      86411aa  detailed route  -94.5   -960.0    -43.9  n/a             0    n/r    top-route-2.rst, flow estimate
+top-route-2      86411aa  sign-off        -94.5   -1,336    -13.5  n/a             n/r  n/r    top-closure-1.rst, timing and layout
+top-closure-1a   bd6b63e  final (ECO)     -723.3  -10,120   +9.1   n/a             0    n/r    top-closure-1.rst, round 1
 ===============  =======  ==============  ======  ========  =====  ==============  ===  =====  ==================================
 
 n/a: the stage does not have the figure. n/r: not recorded by that run.
@@ -74,6 +76,11 @@ slice-grt-7 compares three outlines at four threads (c27 kept).
 slice-route-5 gives sign-off's own figures. top-place-3 and top-grt-2
 are with the flow's estimates; top-grt-2 was not routed, because 3,995
 endpoints failed setup at global route.
+
+The second top-route-2 row and top-closure-1a give sign-off's own
+figures from runs of its timing and layout groups only (no DRC, LVS or
+function checks); top-closure-1a ran with eco.tcl before slew repair
+freed the scan controls, which bd6b63e adds.
 
 signoff.csv holds the main figures of the last recorded sign-off run of
 each level; ``signoff run ... --record`` writes it.

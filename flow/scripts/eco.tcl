@@ -254,6 +254,11 @@ if {$::env(HIZ_ECO_ROUTE) eq "touched"} {
   for {set attempt 0} {$attempt < 3 && $violations < 0} {incr attempt} {
     set violations [eco_route 1 {*}$route_args -droute_end_iter 4]
   }
+  # the router's further passes work on the wires that it has, so a stall is carried on once before all is
+  # taken up; on the top, routing all again from the same guides had stopped at 197 violations
+  if {$violations > 0} {
+    set violations [eco_route 1b {*}$route_args]
+  }
 }
 if {$violations != 0} {
   set count 0

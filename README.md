@@ -26,17 +26,21 @@ instance and the ECO revision of the slice also ends `SIGNOFF PASS`
 (runs/slice-eco-1.rst).
 
 The top (716.04 x 213.57 um, 3.35:1, within the 153,000 um2 ceiling)
-is not yet routed and signed off in its new outline. Its global route
-overflowed in the top region and over the slices (top-grt-3 to -5)
-until the channels lost their rows, the target density came down to
-0.45, and the combiner's selection of four group maxima moved beside
-the registers that it reads; top-grt-6 then converged with no overflow.
-Detailed routing of it ended without a violation (top-route-2), but the
-flow's final report reads setup at -94.5 ps on 46 endpoints, 163 hold
-misses and 208 slew misses, on the flow's own extraction. Sign-off has
-not been run on it; the top's last sign-off (top-route-1) belongs to the
-earlier, narrower slice. The figures below come from the runs named, made at the
-commits that their records give.
+is routed in its new outline but not signed off. Sign-off's timing and
+layout groups on top-route-2 read setup at -94.5 ps on 101 endpoints,
+hold at -13.5 ps on 26 and 208 slew misses. Two causes were found: the
+register groups came up to 85 ps off the arrival that the tree step had
+balanced them to with placement parasitics, and placement repair had
+left 184 bus cells in the north band, so that region updates climbed
+over a slice and back. The closing rounds (`make top-closure`) balance
+the groups again from sign-off's extraction, move those cells, and
+repair what remains. After round 1, hold and the port-register clock
+check pass and the flat skew is 97.4 ps at the slow corner, but the
+counters of accepted tile updates, which the round also moved, miss
+setup by up to 723 ps on unbuffered wires. Round 2 repairs them from a
+fresh extraction, and its routing did not finish in this session
+(runs/top-closure-1.rst). The figures below come from the runs named,
+made at the commits that their records give.
 
 ## Targets and results
 
@@ -47,16 +51,16 @@ global routes are the flow's estimates.
 | Target | Specified | Measured | Run | State |
 |---|---|---|---|---|
 | core clock, slice | 960 MHz, slack >= 0 | setup +137.8 ps at func/SS; hold +17.3 ps at FF | slice-closure-1 | met (SIGNOFF PASS) |
-| core clock, top | 960 MHz, slack >= 0 | routed without a violation; setup -94.5 ps on 46 endpoints (TNS -960.0 ps), 163 hold misses, in the flow's final report, not sign-off's | top-route-2 | open (signoff/pending) |
+| core clock, top | 960 MHz, slack >= 0 | round 1 of the closing rounds: setup -723.3 ps on 65 endpoints (the tile-update counters), hold met at every corner; top-route-2 read -94.5 ps on 101 and hold -13.5 ps | top-closure-1 (round 1), top-route-2 | open (signoff/pending) |
 | ECO revision, slice | 1.0 GHz, at most 4% of instances a round | setup +97.5 ps at func/SS, hold +17.2 ps at FF; 0 instances changed | slice-eco-1 | met (SIGNOFF PASS) |
-| ECO revision, top | 1.0 GHz | not run: the base top is not routed | | open |
+| ECO revision, top | 1.0 GHz | not run: the base top's closing rounds did not finish | | open |
 | boxes decided at the coarse levels | >= 1.0 per cycle | 1.000 | bench workload, slice-closure-1 sign-off | met in the bench |
 | block queries per slice | >= 1.0 per cycle | 1.000 (0.980 with updates) | bench workload, slice-closure-1 sign-off | met in the bench |
 | new-block update interval | <= 16 cycles | 16 | bench workload, slice-closure-1 sign-off | met in the bench |
 | update to the coarse levels | <= 15 cycles from the slice port | 14 (level 4 written in cycle 13) | combiner message model, make model (bound 14 passes, 13 fails) | met in the model |
-| insertion delay | <= 595 ps, flat | not measured; about 612 ps estimated (slice clock pins at about 367 ps at the tree, the slice's SRAMs 244.6 ps after them) | top-grt-6, slice-closure-1 | open (signoff/pending) |
-| skew | <= 100 ps, flat | not measured; the slice's own sinks spread over 64.6 ps (SRAMs latest) | slice-closure-1 | open (signoff/pending) |
-| port registers near the clock mean | sign-off's clocks check | slice pass (10 of 10) | slice-closure-1 | met at the slice |
+| insertion delay | <= 595 ps, flat | 554.6 ps at SS, 388.4 ps at FF (func mode; scripts/clock_tree.tcl) | top-closure-1 (round 1) | met in func mode; shift not run |
+| skew | <= 100 ps, flat | 97.4 ps at SS, 100.9 ps at FF (func mode) | top-closure-1 (round 1) | open at FF (signoff/pending) |
+| port registers near the clock mean | sign-off's clocks check | slice pass; top pass (16 of 16 items) after round 1, where top-route-2 had 6 registers over | slice-closure-1, top-closure-1 | met at the slice; top in round 1 |
 | SLVT share | <= 28% of cells | slice 17.7% of 21,140 (scripts/slvt_share.tcl); top 22.8% after its tree (not routed) | slice-closure-1, top-grt-6 | met at the slice |
 | slice starting utilization | 52% (standard cells, taps and macros over the core) | 51.9% at the floorplan (scripts/utilization.tcl) | slice-closure-1 | met |
 | slice die area | <= 28,600 um2 | 28,343.5 um2 (155.52 x 182.25 um) | slice-closure-1 | met |
@@ -65,7 +69,7 @@ global routes are the flow's estimates.
 | routing layers | slice M1-M6, top M1-M7 | slice routed on M2-M6 without a violation | slice-closure-1 | met at the slice |
 | DRC and LVS | no class of error beyond a stock block's | slice pass | slice-closure-1 | met at the slice |
 | scan | every flop on a chain | slice: 8 chains, shift simulated through each on the slice-route-5 netlist | slice-route-5 | met at the slice |
-| static IR drop | <= 3% per rail (2.0% slice, 1.0% top) | slice 0.74%; top not measured in the new outline | slice-closure-1 | open at the top |
+| static IR drop | <= 3% per rail (2.0% slice, 1.0% top) | slice 0.74%; top 2.90% on VDD at slice 2's own node, of which about 18 mV lies in the analysis' connection to the block; 1.71% at the west queue macro away from the slices | slice-closure-1, top-closure-1 | open at the top |
 | coverage | 90% of lines and branches | sign-off's coverage check passes | slice-closure-1 | met |
 | mutants | 85% of 30, 70% of 20 in control | sign-off's mutants check passes | slice-closure-1 | met |
 | cells | slice 27,000, top 18,000 (estimates) | slice 18,167 and top 28,319 at synthesis; slice 21,140 routed | synthesis-1, slice-closure-1 | recorded |
@@ -96,21 +100,22 @@ sign-off's rebuilt check compares them with each new build.
 
 Open, each listed in signoff/pending with its figure:
 
-- The top's timing in the new outline. Global routing converged in
-  top-grt-6 after three runs that overflowed (top-grt-3 to -5), and
-  detailed routing ended without a violation (top-route-2), but the
-  flow's final report reads setup at -94.5 ps on 46 endpoints, 163 hold
-  misses and 208 slew misses; sign-off, the diagnosis of what routing
-  made worse and a closing round are next. The
-  tree balances every group and the slices within 24 ps with placement
-  parasitics, but brings the slice clock pins at about 367 ps, so the
-  slices' SRAMs would come about 17 ps past the 595 ps insertion limit
-  (runs/top-grt-6.rst).
-- The flat insertion delay and skew, flat timing, the top's IR drop and
-  the IR sum, none measured in the new outline. The slice's latest SRAM
-  clock pin lies 244.6 ps after its clock pin, so the slice clock pins
-  must be reached within about 350 ps; the slice's own sinks spread
-  over 64.6 ps against the aim of about 50 ps.
+- The top's timing in the new outline. Round 1 of the closing rounds
+  met hold and the port-register clock check and brought the region
+  updates within their cycle, but the tile-update counters, which it
+  moved out of the north band along with the combiner's buffers, miss
+  setup by up to 723 ps and carry 122 slew misses and one capacitance
+  miss on their new, unbuffered wires. Round 2 repairs them from a fresh
+  extraction (no setup or hold miss in its estimate, 5 slew misses
+  left), and its routing did not finish in this session; neither round
+  has had DRC, LVS or the function checks (runs/top-closure-1.rst).
+- The flat skew at the fast corner (100.9 ps against 100 after round 1,
+  the AXI registers earliest), flat timing, the scan shift through the
+  top's chains on its final netlist, and the top's IR drop: sign-off
+  reads 2.90% at slice 2's own node, of which about 18 mV lies in the
+  connection by which the analysis feeds a hardened block, and the top
+  still reaches 1.71% at the west queue macro against its 1.0%, so the
+  IR sum is about 3.6% per rail against 3%.
 - The top's 1.0 GHz round, its sign-off and its hand-off views, which
   need the routed base top; release 1.0 therefore has not been made.
 - `make signoff` as a whole has not been run from a clean checkout; its
@@ -124,9 +129,18 @@ Known weaknesses, not yet mended:
   driver redo that level from synthesis, and the driver is not safe
   under `make -j`. The tree and global route of top-grt-2 were run
   outside it for that reason.
-- The top's register groups are balanced with placement parasitics
-  only; global-route parasitics moved a riser over a slice by 127 ps
-  (top-grt-5), which the north band's own trunk is meant to remove.
+- The tree step balances the top's register groups with placement
+  parasitics, which missed the routed arrivals by 4 to 85 ps; the
+  closing rounds balance them again on the routed top
+  (runs/top-closure-1.rst). The delay chains that the rounds add stand
+  beside their drivers and scale with the corner unlike the slice's
+  tree, which leaves the AXI registers early at the fast corner.
+- A cell that a closing round moves loses the extraction of its wires in
+  that round, so repair sees them as ideal; the second round repairs
+  them from a fresh extraction.
+- The rerouting of a round's changed nets stopped on pins without an
+  access point and stalled near 200 violations on the top; rerouting
+  every net from the same guides also stopped at 197.
 - The slice's closing round added 625 hold buffers (3.05% of its
   instances) and rerouted every signal net, since rerouting only the
   changed nets had stalled (eco-1).
