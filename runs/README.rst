@@ -46,6 +46,7 @@ top-grt-6        86411aa  global route    -28.4   -132.4    -2.5   none         
 top-route-2      86411aa  detailed route  -94.5   -960.0    -43.9  n/a             0    n/r    top-route-2.rst, flow estimate
 top-route-2      86411aa  sign-off        -94.5   -1,336    -13.5  n/a             n/r  n/r    top-closure-1.rst, timing and layout
 top-closure-1a   bd6b63e  final (ECO)     -723.3  -10,120   +9.1   n/a             0    n/r    top-closure-1.rst, round 1
+top-closure-1b   912f095  final (ECO)     0.0     0         +10.0  n/a             197  n/r    top-closure-1.rst, round 2, estimate; routing stopped
 ===============  =======  ==============  ======  ========  =====  ==============  ===  =====  ==================================
 
 n/a: the stage does not have the figure. n/r: not recorded by that run.
@@ -80,7 +81,9 @@ endpoints failed setup at global route.
 The second top-route-2 row and top-closure-1a give sign-off's own
 figures from runs of its timing and layout groups only (no DRC, LVS or
 function checks); top-closure-1a ran with eco.tcl before slew repair
-freed the scan controls, which bd6b63e adds.
+freed the scan controls, which bd6b63e adds. top-closure-1b gives the
+second round's own estimate after repair, on sign-off's extraction of
+round 1, and its router's count when it was stopped.
 
 signoff.csv holds the main figures of the last recorded sign-off run of
 each level; ``signoff run ... --record`` writes it.

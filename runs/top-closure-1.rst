@@ -117,9 +117,22 @@ guides then stopped at 197 violations (132 shorts, 37 end-of-line,
 27 spacing, one cut spacing, mostly around the clock nets of the west
 region). The script now takes up the wires around such a pin and tries
 again, which passed the pin access, and carries a stalled pass on once
-before it takes up every wire; the first pass then went from 1,948 to
-197 violations in four iterations. That run did not finish within this
-session, so round 2 has no routed result and no sign-off yet.
+before it takes up every wire. The first pass then went from 1,948 to
+263 and 197 violations, and its last two iterations took no time::
+
+   Viol/Layer          M1     M2     M3     M4     V4
+   CutSpcTbl            0      0      0      0      1
+   Metal Spacing        4     20      3      0      0
+   Short                0     51     62     19      0
+   eolKeepOut           0     27      7      3      0
+
+The carried-on pass stayed at 197 through its first iteration and was
+stopped. The same 197 after rerouting every net and after rerouting the
+changed ones, with iterations that do nothing, point at fixed shapes
+that the round's placement left in the way rather than at the router;
+the round's new and resized cells, legalised beside locked ones, are the
+first suspects. Round 2 therefore has no routed result and no sign-off
+in this session.
 
 Result
 ------

@@ -38,7 +38,8 @@ repair what remains. After round 1, hold and the port-register clock
 check pass and the flat skew is 97.4 ps at the slow corner, but the
 counters of accepted tile updates, which the round also moved, miss
 setup by up to 723 ps on unbuffered wires. Round 2 repairs them from a
-fresh extraction, and its routing did not finish in this session
+fresh extraction, but its routing stopped at 197 violations, the same
+after rerouting every net, which points at its placement
 (runs/top-closure-1.rst). The figures below come from the runs named,
 made at the commits that their records give.
 
@@ -107,7 +108,7 @@ Open, each listed in signoff/pending with its figure:
   setup by up to 723 ps and carry 122 slew misses and one capacitance
   miss on their new, unbuffered wires. Round 2 repairs them from a fresh
   extraction (no setup or hold miss in its estimate, 5 slew misses
-  left), and its routing did not finish in this session; neither round
+  left), but its routing stopped at 197 violations; neither round
   has had DRC, LVS or the function checks (runs/top-closure-1.rst).
 - The flat skew at the fast corner (100.9 ps against 100 after round 1,
   the AXI registers earliest), flat timing, the scan shift through the
