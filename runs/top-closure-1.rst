@@ -129,9 +129,15 @@ before it takes up every wire. The first pass then went from 1,948 to
 The carried-on pass stayed at 197 through its first iteration and was
 stopped. The same 197 after rerouting every net and after rerouting the
 changed ones, with iterations that do nothing, point at fixed shapes
-that the round's placement left in the way rather than at the router;
-the round's new and resized cells, legalised beside locked ones, are the
-first suspects. Round 2 therefore has no routed result and no sign-off
+that the round's placement left in the way rather than at the router.
+In the report of the full reroute, the first of them lay in the west
+region, between the clock nets of the AXI registers' and the west
+group's trees, which carry a non-default rule, and the M1 and M2 rails
+(``clknet_0_net528_regs`` against ``VSS`` at (11.72, 4.33) on M2), and
+one between a hold buffer's net and the coarse test's. Round 1 had
+routed those clock nets cleanly from the same start; the round's 44 new
+and 45 resized cells, legalised beside locked ones, are the first
+suspects. Round 2 therefore has no routed result and no sign-off
 in this session.
 
 Result
