@@ -45,7 +45,7 @@ ci: function ci-flow
 # and the chip grid's horizontal straps, taken as a 21.6 um pitch, where they cross the top's M7 straps
 power-sources:
 	$(call hiz_run,hiz_slice,$(HIZ_ROOT)/scripts/power_sources.tcl,power_sources) HIZ_ODB=$(SLICE_LAYOUT)/6_final.odb \
-	  HIZ_FEED_LAYER=M6 HIZ_FEED_PITCH=10.8 HIZ_FEED_OFFSET=2.0 HIZ_FEED_FILE=$(HIZ_ROOT)/signoff/hiz_slice.sources.toml
+	  HIZ_FEED_LAYER=M6 HIZ_FEED_PITCH=5.4 HIZ_FEED_OFFSET=2.0 HIZ_FEED_FILE=$(HIZ_ROOT)/signoff/hiz_slice.sources.toml
 	$(call hiz_run,hiz_top,$(HIZ_ROOT)/scripts/power_sources.tcl,power_sources) HIZ_ODB=$(hiz_top_final)/6_final.odb \
 	  HIZ_FEED_LAYER=M7 HIZ_FEED_PITCH=21.6 HIZ_FEED_OFFSET=10.8 HIZ_FEED_FILE=$(HIZ_ROOT)/signoff/hiz_top.sources.toml
 
