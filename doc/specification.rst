@@ -398,17 +398,25 @@ clock-tree skew script, at every corner and in both revisions.
 Power grid and IR drop
 ----------------------
 
-The slice grid has rails on M1 and M2 and straps on M5 and M6, with its
-supply pins on M6. The top's own area has the same rails and straps, and
-the top adds M7 straps over the whole die, which reach the slices' M6
-pins. The level-2 macro takes its supply from the top grid's M5 straps
-that cross its M4 supply bars, seven a net. The queue macros are only
-8.36 um wide, so the top grid's 5.4 um pitch crossed each with one or two
-M5 straps a net, and the first layout's worst drop lay at the west queue
-macro. Each queue macro therefore has M5 straps of its own at a 2.16 um
-pitch, four a net, under the top grid's M6 straps, which run on across
-it. The static IR drop limit of 3% is shared between the levels, because
-their drops add.
+The slice grid has rails on M1 and M2 and straps on M5 and M6 at a
+5.4 um pitch, with its supply pins on M6. The top's own area has the same
+rails, with M5 and M6 straps at 2.7 um, and the top adds M7 straps at
+5.4 um over the whole die, which reach the slices' M6 pins. The rails are
+only 18 nm wide, so a cell row's drop is set mainly by how often a via
+stack reaches M5, and at the slice's pitch the top's cells dropped up to
+1.42%. The level-2 macro takes its supply from the top grid's M5 straps
+that cross its M4 supply bars. The queue macros are only 8.36 um wide, so
+each has M5 straps of its own at a 1.08 um pitch, eight a net, under the
+top grid's M6 straps, which run on across it. The static IR drop limit of
+3% is shared between the levels, because their drops add.
+
+Sign-off's IR check feeds each supply pin of a hardened block with the
+pin's share of the block's current at the pin's centre. The slice's pins
+run across its whole width, so at the top each slice node reads about
+18 mV more than the top's grid around it, current that in the slice
+enters its pins all along their length. The top's share is therefore
+judged over the top's own instances (scripts/ir_sum.py), and the slice's
+own grid by the slice's sign-off.
 
 =====  =====  =========  ==========================================================
 Level  Share  At 0.63 V  Macro power

@@ -51,7 +51,7 @@ hiz_expect_failure = status=$$?; grep -E '^(FAIL|pass|Error)' $(1); \
   test $$status -ne 0 && grep -q -E '$(2)' $(1) && echo "failed as expected: $(2)"
 
 .PHONY: checks checks-bad check-views slvt-share slvt-share-bad utilization utilization-bad \
-  channel-width channel-width-bad clock-tree clock-tree-bad flat-timing flat-timing-bad ir-sum ir-sum-bad
+  channel-width channel-width-bad clock-tree clock-tree-bad flat-timing flat-timing-bad ir-sum ir-sum-bad ir-sum-own-bad
 
 checks:
 	failures=0; \
@@ -60,7 +60,7 @@ checks:
 	done; \
 	test $$failures -eq 0
 
-checks-bad: slvt-share-bad utilization-bad channel-width-bad clock-tree-bad flat-timing-bad ir-sum-bad
+checks-bad: slvt-share-bad utilization-bad channel-width-bad clock-tree-bad flat-timing-bad ir-sum-bad ir-sum-own-bad
 
 # netlists and estimated parasitics of a stage before routing, in place of the final ones
 check-views:
@@ -140,3 +140,14 @@ ir-sum-bad:
 	python3 $(HIZ_ROOT)/scripts/ir_sum.py --slice $(HIZ_CHECKS)/bad/hiz_slice_report.json --top $(CHECK_TOP_REPORT) \
 	  > $(HIZ_CHECKS)/bad/ir_sum.out 2>&1; \
 	  $(call hiz_expect_failure,$(HIZ_CHECKS)/bad/ir_sum.out,^FAIL VDD hiz_slice)
+
+# a cell of the top's own 20 mV below VDD in a copy of its voltages
+ir-sum-own-bad:
+	mkdir -p $(HIZ_CHECKS)/bad/ir
+	cp $(dir $(CHECK_TOP_REPORT))ir/VSS.voltage.csv $(HIZ_CHECKS)/bad/ir/
+	awk -F, -v OFS=, 'NR == 2 && $$1 !~ /^u_slice/ { $$6 = 0.68 } { print }' $(dir $(CHECK_TOP_REPORT))ir/VDD.voltage.csv \
+	  > $(HIZ_CHECKS)/bad/ir/VDD.voltage.csv
+	! cmp -s $(dir $(CHECK_TOP_REPORT))ir/VDD.voltage.csv $(HIZ_CHECKS)/bad/ir/VDD.voltage.csv
+	python3 $(HIZ_ROOT)/scripts/ir_sum.py --slice $(CHECK_SLICE_REPORT) --top $(CHECK_TOP_REPORT) \
+	  --top-voltages $(HIZ_CHECKS)/bad/ir > $(HIZ_CHECKS)/bad/ir_sum_own.out 2>&1; \
+	  $(call hiz_expect_failure,$(HIZ_CHECKS)/bad/ir_sum_own.out,^FAIL VDD hiz_top)
