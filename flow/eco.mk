@@ -60,8 +60,10 @@ slice-eco:
 # missed by up to 85 ps, and placement repair left bus buffers in the north band, so the first round balances the
 # groups again from sign-off's extraction and brings those buffers back beside their pins, then repairs slew,
 # setup and hold and reroutes every net. Moved cells' nets have no extraction in that round, so a second round
-# repairs from a fresh extraction and reroutes what it changed. Both may take buffers out, hold buffers on the
-# port paths among them (runs/top-closure-1.rst)
+# repairs from a fresh extraction. Both may take buffers out, hold buffers on the port paths among them. Both
+# reroute every net: rerouting only the changed nets stopped on a pin without access point, and every later pass
+# in that session stalled at 197 violations, where the same database routed to none in a session of its own
+# (runs/top-closure-1.rst)
 TOP_CLOSURE_LIMIT ?= 8
 # a delay buffer beside its driver on the routed top, at the slow corner
 export HIZ_PAD_STAGE_ROUTED = 20
@@ -72,7 +74,9 @@ top_closure_args = root=$(HIZ_ROOT) label='hiz_top closing round' stamp=$(hiz_to
   previous=$(call hiz_stamp,hiz_top,final) \
   config=$(HIZ_ROOT)/flow/hiz_top/config.mk variables='SDC_FILE PRE_GLOBAL_ROUTE_TCL HIZ_BLOCK_VIEW' \
   inputs='$(addprefix $(HIZ_ROOT)/flow/scripts/,eco.tcl clock_rebalance.tcl strays.tcl) $(HIZ_ROOT)/scripts/eco_changes.tcl' \
-  $(hiz_settings) setting=ECO_LIMIT=$(TOP_CLOSURE_LIMIT) slice='$(hiz_slice_files)'
+  $(hiz_settings) setting=ECO_LIMIT=$(TOP_CLOSURE_LIMIT) setting=ECO_ROUTE=all setting=ECO_REMOVE_BUFFERS=1 \
+  setting=ROUND1_REPAIRS='clock strays design setup hold' setting=ROUND2_REPAIRS='design setup hold' \
+  slice='$(hiz_slice_files)'
 
 top-closure: top-final
 	$(call hiz_staged,$(hiz_top_final)/6_final.stamp,$(top_closure_args), \
@@ -82,7 +86,7 @@ top-closure: top-final
 	    ECO_PARASITICS=$(top_start_signoff)/parasitics && \
 	  signoff run signoff/hiz_top.toml -D layout=closure1 --only parasitics -j $(HIZ_CORES) --out $(top_round_signoff) && \
 	  $(MAKE) --no-print-directory -f $(HIZ_ROOT)/flow/flow.mk top-eco ECO_VARIANT=$(HIZ_TOP_LAYOUT) ECO_FROM=closure1 \
-	    ECO_REPAIRS='design setup hold' ECO_ROUTE=touched ECO_REMOVE_BUFFERS=1 ECO_LIMIT=$(TOP_CLOSURE_LIMIT) \
+	    ECO_REPAIRS='design setup hold' ECO_ROUTE=all ECO_REMOVE_BUFFERS=1 ECO_LIMIT=$(TOP_CLOSURE_LIMIT) \
 	    ECO_PARASITICS=$(top_round_signoff)/parasitics)
 
 # slice abstract of a round, for the top's round

@@ -67,3 +67,20 @@ the committed hand-off views (views/base) with the ones just built::
 flops, every flop in order).
 
 Not run on this layout: the flat checks, which need the top.
+
+Rebuilt at commit c6dbe9e
+-------------------------
+
+The tree stage of the slice was redone because flow/scripts/clock_balance.tcl
+and clock_groups.tcl had changed for the top, and the closing round
+because flow/scripts/eco.tcl had (sign-off's SPEF read with its own
+divider, slew repair with the scan controls free). ``make slice-closure
+slice-views`` redid the tree, routing and the round in 1 h 20 min at
+eight threads. The round added the same 625 buffers and resized the
+same cell, and the final netlist, the DEF and the four views are the
+same files as before, byte for byte. Only the GDS (its date) and the
+SPEF header differ. ``make signoff-slice`` on the rebuilt layout::
+
+   SIGNOFF PASS hiz_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the record check passing all 20 recorded figures.

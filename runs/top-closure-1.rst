@@ -140,6 +140,33 @@ and 45 resized cells, legalised beside locked ones, are the first
 suspects. Round 2 therefore has no routed result and no sign-off
 in this session.
 
+Round 2's routing, found later
+------------------------------
+
+Round 2 was taken up again from the same start and settings with its
+database written just before detailed routing (the repair made the same
+89 changes), and that database was routed in openroad sessions of its
+own, outside the flow:
+
+- rerouting only the changed nets stopped on the same pin without
+  access point (DRT-1231) 30% into the first iteration;
+- ``drt::check_drc`` over the west region with every signal wire taken
+  up found no violation among the placed cells, macros and the grid;
+- with every signal wire taken up and routed along the same guides, the
+  router went from 9,686 violations through 1,250, 805, 10, 1 and 1 to
+  none in seven iterations (53 minutes at eight threads, and the same
+  counts at six).
+
+In the round itself, the full reroute came after a pass that had
+stopped with DRT-1231 in the same session; it began at 9,883 violations
+and stalled at 197. A session in which a detailed-routing pass has
+stopped on an error therefore does not route cleanly again, and the
+placement was not the cause. Both closing rounds now route every net in
+a session whose first pass is the full one (``ECO_ROUTE=all`` in
+flow/eco.mk), as round 1 did. The fallback inside eco.tcl, and its
+comment that blames the guides, stay until the next change that reruns
+the slice's closing round, of which eco.tcl is an input.
+
 Result
 ------
 
