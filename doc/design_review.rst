@@ -225,7 +225,10 @@ findings, and the plan was changed for each.
      - The top region gets an M5 and M6 grid of its own and grids over
        its macros.
      - IR check at sign-off, the IR sum; top-closure-1 (2.90% at slice
-       2's own node, 1.71% at the west queue macro, so not yet met)
+       2's own node, 1.71% at the west queue macro, so not yet met);
+       top-grid-1 (the slice nodes' figure comes from how the check
+       feeds a block; with M5 and M6 at 2.7 um and M7 at 5.4 um the
+       top's own instances reach 0.90%, in an analysis of that layout)
    * - 21
      - A slice run at six threads needed 952 hold buffers where one at
        eight needed 107, and the top was placed, routed and merged
@@ -237,5 +240,6 @@ findings, and the plan was changed for each.
        GDS, and the top's sign-off refuses a top built against other
        slice views.
      - stamp tests in the stage driver's record, slice-closure-1 (a
-       clean rebuild of the slice gave the databases of slice-route-5),
-       ``make signoff`` from a clean checkout
+       clean rebuild of the slice gave the databases of slice-route-5,
+       and a rebuild of its tree stage on gave the same netlist and
+       views), ``make signoff`` from a clean checkout

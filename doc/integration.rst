@@ -193,10 +193,14 @@ within about 20 ps of one another and within about 350 ps of its own
 ``clk`` pin, so that every sink of the hierarchy stays within the
 595 ps insertion limit.
 
-The slice's supply pins are VDD and VSS straps on M6. Its static drop
-was 0.74% on the workload at its own feed points, with 6 mW for each
+The slice's supply pins are VDD and VSS straps on M6, which the top's
+M7 straps cross every 5.4 um. Its static drop was 0.74% on the workload,
+fed where those M7 straps cross its pins, with 6 mW for each
 ``fakeram_256x128`` and 3 mW for the ``fakeram_256x64``, within the
-slice's share of 2.0%; the top has 1.0% of the 3% limit.
+slice's share of 2.0%; the top has 1.0% of the 3% limit. The top's IR
+check reads each slice about 18 mV low at its own node, because it feeds
+a block's current in at the middle of each supply pin; the top's share
+is judged over its own cells (Specification, Power grid and IR drop).
 
 The slice is signed off for setup and hold in the functional and
 scan-shift modes at the slow (0.63 V, 100 C) and fast corners, with 5%

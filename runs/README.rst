@@ -47,6 +47,9 @@ top-route-2      86411aa  detailed route  -94.5   -960.0    -43.9  n/a          
 top-route-2      86411aa  sign-off        -94.5   -1,336    -13.5  n/a             n/r  n/r    top-closure-1.rst, timing and layout
 top-closure-1a   bd6b63e  final (ECO)     -723.3  -10,120   +9.1   n/a             0    n/r    top-closure-1.rst, round 1
 top-closure-1b   912f095  final (ECO)     0.0     0         +10.0  n/a             197  n/r    top-closure-1.rst, round 2, estimate; routing stopped
+top-closure-1b   eb3e1c1  detailed route  n/r     n/r       n/r    n/a             0    n/r    top-closure-1.rst, round 2's database routed again alone
+top-grid-1       c6dbe9e  grid analysis   n/a     n/a       n/a    n/a             n/a  n/a    top-grid-1.rst, IR on top-closure-1a
+slice-closure-1  c6dbe9e  final (ECO)     +137.8  0         +17.3  none            0    2,558  slice-closure-1.rst, rebuilt, same netlist
 ===============  =======  ==============  ======  ========  =====  ==============  ===  =====  ==================================
 
 n/a: the stage does not have the figure. n/r: not recorded by that run.
