@@ -194,7 +194,7 @@ within about 20 ps of one another and within about 350 ps of its own
 595 ps insertion limit.
 
 The slice's supply pins are VDD and VSS straps on M6, which the top's
-M7 straps cross every 5.4 um. Its static drop was 0.74% on the workload,
+M7 straps cross every 5.4 um. Its static drop was 0.71% on the workload,
 fed where those M7 straps cross its pins, with 6 mW for each
 ``fakeram_256x128`` and 3 mW for the ``fakeram_256x64``, within the
 slice's share of 2.0%; the top has 1.0% of the 3% limit. The top's IR

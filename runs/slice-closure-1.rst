@@ -84,3 +84,9 @@ SPEF header differ. ``make signoff-slice`` on the rebuilt layout::
    SIGNOFF PASS hiz_slice: 30 passed; not applicable: frozen, antenna, levels, faults
 
 with the record check passing all 20 recorded figures.
+
+With the feed points every 5.4 um, where the top's M7 straps now cross
+the slice's pins (commit 81cb221), sign-off reads 0.71% on VDD and 0.62%
+on VSS (4.9 mV at ``clkbuf_blocks_0_1``), against 0.74% and 0.65% with
+the feed points every 10.8 um; every other check and figure is as
+before (``signoff run signoff/hiz_slice.toml --record``, SIGNOFF PASS).
