@@ -50,6 +50,7 @@ top-closure-1b   912f095  final (ECO)     0.0     0         +10.0  n/a          
 top-closure-1b   eb3e1c1  detailed route  n/r     n/r       n/r    n/a             0    n/r    top-closure-1.rst, round 2's database routed again alone
 top-grid-1       c6dbe9e  grid analysis   n/a     n/a       n/a    n/a             n/a  n/a    top-grid-1.rst, IR on top-closure-1a
 slice-closure-1  c6dbe9e  final (ECO)     +137.8  0         +17.3  none            0    2,558  slice-closure-1.rst, rebuilt, same netlist
+top-route-3      eb3e1c1  sign-off        -154.1  -5,722    -54.4  none            0    n/r    top-route-3.rst, timing and layout
 ===============  =======  ==============  ======  ========  =====  ==============  ===  =====  ==================================
 
 n/a: the stage does not have the figure. n/r: not recorded by that run.

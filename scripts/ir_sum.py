@@ -32,7 +32,6 @@ def drops(path, design):
         sys.exit(f"FAIL {path} holds no ir check (run: {', '.join(report.get('not_run', [])) or 'none'} were left out)")
 
     found = {}
-    supplies = {}
     for item in check.get("items", []):
         rail = re.fullmatch(r"drop/(\w+)", item.get("name", ""))
         if not rail:
@@ -41,26 +40,29 @@ def drops(path, design):
         if item.get("status") == "error" or not value:
             sys.exit(f"FAIL {design} {item['name']}: no drop measured ({item.get('text', '')})")
         found[rail[1]] = float(value[1])
-        percent = re.match(r"\s*([0-9.eE+-]+) %", item.get("text", ""))
-        if percent and float(percent[1]) > 0:
-            supplies[rail[1]] = float(value[1]) / float(percent[1]) * 100.0 / 1000.0
     if not found:
         notes = "; ".join(check.get("notes", []))
         sys.exit(f"FAIL {path}: the ir check ({check.get('status')}) gives no drop per rail {notes}")
-    return found, supplies
+    # the supply of the analysis, from the check's unrounded worst drop in mV and in percent
+    figures = check.get("figures", {})
+    try:
+        supply = figures["ir_drop_mv"]["value"] / figures["ir_drop_pct"]["value"] * 100.0 / 1000.0
+    except (KeyError, TypeError, ZeroDivisionError):
+        supply = None
+    return found, supply
 
 
 # The ir check feeds each supply pin shape of a hardened block with that shape's share of the block's current at
 # the shape's centre. The slice's pins are M6 straps across its whole width, so its current runs along them to
 # their midpoints and each slice reads about 18 mV that the top's grid around it does not have (runs/top-grid-1.rst).
 # The top's own share is therefore taken over its own instances, from the check's voltage at each of them.
-def own_drops(folder, rails, supplies):
+def own_drops(folder, rails, supply):
     """Worst drop in millivolts on each rail over the top's instances that are not hardened blocks."""
     blocks = re.compile(arguments.blocks)
     found = {}
     for rail in rails:
         path = os.path.join(folder, f"{rail}.voltage.csv")
-        if rail not in supplies:
+        if not supply:
             sys.exit(f"FAIL hiz_top {rail}: the ir check gives no supply voltage to measure {path} against")
         worst = None
         try:
@@ -69,7 +71,7 @@ def own_drops(folder, rails, supplies):
                     if blocks.fullmatch(row["Instance"]):
                         continue
                     volts = float(row["Voltage"])
-                    drop = supplies[rail] - volts if rail != "VSS" else volts
+                    drop = supply - volts if rail != "VSS" else volts
                     if worst is None or drop > worst[0]:
                         worst = (drop, row["Instance"], row["X location"], row["Y location"])
         except (OSError, KeyError, ValueError) as error:
@@ -81,9 +83,9 @@ def own_drops(folder, rails, supplies):
 
 
 slice_drops, _ = drops(arguments.slice, "hiz_slice")
-checked_top_drops, top_supplies = drops(arguments.top, "hiz_top")
+checked_top_drops, top_supply = drops(arguments.top, "hiz_top")
 top_folder = arguments.top_voltages or os.path.join(os.path.dirname(arguments.top), "ir")
-own = own_drops(top_folder, sorted(checked_top_drops), top_supplies)
+own = own_drops(top_folder, sorted(checked_top_drops), top_supply)
 top_drops = {rail: 1000.0 * own[rail][0] for rail in own}
 if set(slice_drops) != set(top_drops):
     sys.exit(f"FAIL the levels report different rails: slice {sorted(slice_drops)}, top {sorted(top_drops)}")
