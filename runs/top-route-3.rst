@@ -75,5 +75,23 @@ IR, top's own instances     11.9 mV (1a)      6.37 mV
 router violations           0                 0
 ==========================  ================  ================
 
-Not run on this layout: sign-off's DRC, LVS and function groups, the
-flat checks and the scan shift; they wait for the closing rounds.
+Round 1 of the closing rounds, started by the same ``make
+top-closure``, crashed in its clock balance::
+
+   clock: u_clock_divider/u_axi_clock_gate/u_cell at 630.3 ps, 3 of its 8 delay buffers (39.0 ps each) taken out
+   clock: clkbuf_tap_west at 482.1 ps, 2 delay buffers added to its 8
+   Signal 11 received
+    3# sta::Genclks::copyGenClkSrcPaths(sta::Vertex*, sta::TagGroupBldr*) in /usr/local/bin/openroad.bin
+
+On top-route-2's layout the AXI gate's group had needed buffers added;
+here it needed three taken out, and the timer, which keeps the source
+paths of the generated AXI clock across edits of the database, then
+read a path through a freed buffer when the next group's arrival was
+asked for. flow/scripts/clock_rebalance.tcl now drops the timer's
+arrivals after each edit (``sta::arrivals_invalid``). Run again outside
+the flow on the same database and extraction, the balance went through
+every group and the move of the north band's stray cells (195 of them
+here) followed; the round itself has not been run again.
+
+Not run on this layout: the closing rounds, sign-off's DRC, LVS and
+function groups, the flat checks and the scan shift.

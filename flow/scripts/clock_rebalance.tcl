@@ -92,6 +92,7 @@ proc hiz_insert_after {driver count} {
     $buffer setPlacementStatus PLACED
   }
   lappend ::hiz_rebalance_nets $net
+  sta::arrivals_invalid
 }
 
 # one buffer in front of a single clock pin
@@ -119,10 +120,13 @@ proc hiz_insert_before {iterm count} {
     $buffer setPlacementStatus PLACED
   }
   lappend ::hiz_rebalance_nets $net
+  sta::arrivals_invalid
 }
 
 # the last buffers of a chain are taken out: the one before drives the removed buffer's net, whose wire runs on
-# to the tree below
+# to the tree below. Each edit drops the timer's arrivals: it keeps the source paths of the generated AXI clock
+# across edits of the database, and after a buffer under the clock gate was taken out it read a freed path and
+# crashed (Genclks::copyGenClkSrcPaths, runs/top-route-3.rst)
 proc hiz_remove_last {chain count} {
   for {set index 0} {$index < $count} {incr index} {
     set pad [lindex $chain end-$index]
@@ -135,6 +139,7 @@ proc hiz_remove_last {chain count} {
     $driver connect $output
     lappend ::hiz_rebalance_nets $output
   }
+  sta::arrivals_invalid
 }
 set ::hiz_pad_master $pad_master
 

@@ -26,22 +26,27 @@ instance and the ECO revision of the slice also ends `SIGNOFF PASS`
 (runs/slice-eco-1.rst).
 
 The top (716.04 x 213.57 um, 3.35:1, within the 153,000 um2 ceiling)
-is routed in its new outline but not signed off. Sign-off's timing and
-layout groups on top-route-2 read setup at -94.5 ps on 101 endpoints,
-hold at -13.5 ps on 26 and 208 slew misses. Two causes were found: the
-register groups came up to 85 ps off the arrival that the tree step had
-balanced them to with placement parasitics, and placement repair had
-left 184 bus cells in the north band, so that region updates climbed
-over a slice and back. The closing rounds (`make top-closure`) balance
-the groups again from sign-off's extraction, move those cells, and
-repair what remains. After round 1, hold and the port-register clock
-check pass and the flat skew is 97.4 ps at the slow corner, but the
-counters of accepted tile updates, which the round also moved, miss
-setup by up to 723 ps on unbuffered wires. Round 2 repairs them from a
-fresh extraction, but its routing stopped at 197 violations, the same
-after rerouting every net, which points at its placement
-(runs/top-closure-1.rst). The figures below come from the runs named,
-made at the commits that their records give.
+is routed in its new outline but not signed off. Its grid now has M5
+and M6 straps at 2.7 um in its own area and M7 straps at 5.4 um, which
+took the IR drop of its own cells from 11.9 to 6.4 mV
+(runs/top-grid-1.rst). Sign-off's IR check still reads about 19 mV at
+each slice's own node, because it feeds a hardened block's current in at
+the middle of each supply pin; that item is listed as a fault of the
+check, and scripts/ir_sum.py judges the top's share over its own cells.
+The top rebuilt with that grid (top-route-3, commit eb3e1c1) routes
+without a violation; sign-off's timing and layout groups read setup at
+-154.1 ps on 200 endpoints, hold at -54.4 ps on 113 and 316 slew misses,
+the misses of top-route-2 but larger. They come from register groups
+that the tree step balanced with placement parasitics, which the
+closing rounds (`make top-closure`) balance again from sign-off's
+extraction, as they did on top-route-2's layout. Round 1 on top-route-3
+crashed in the timer after taking delay buffers out under the AXI clock
+gate; flow/scripts/clock_rebalance.tcl now drops the timer's arrivals
+before each update, and the rounds have not been run again. Round 2's
+routing stall of the earlier layout came from routing again in a session
+whose first pass had stopped on an error; both rounds now reroute every
+net in one pass (runs/top-closure-1.rst). The figures below come from
+the runs named, made at the commits that their records give.
 
 ## Targets and results
 
@@ -52,7 +57,7 @@ global routes are the flow's estimates.
 | Target | Specified | Measured | Run | State |
 |---|---|---|---|---|
 | core clock, slice | 960 MHz, slack >= 0 | setup +137.8 ps at func/SS; hold +17.3 ps at FF | slice-closure-1 | met (SIGNOFF PASS) |
-| core clock, top | 960 MHz, slack >= 0 | round 1 of the closing rounds: setup -723.3 ps on 65 endpoints (the tile-update counters), hold met at every corner; top-route-2 read -94.5 ps on 101 and hold -13.5 ps | top-closure-1 (round 1), top-route-2 | open (signoff/pending) |
+| core clock, top | 960 MHz, slack >= 0 | setup -154.1 ps on 200 endpoints, hold -54.4 ps at FF on 113 (before the closing rounds); on the earlier grid round 1 of the closing rounds met hold and read -723.3 ps on the counters it moved | top-route-3, top-closure-1 (round 1) | open (signoff/pending) |
 | ECO revision, slice | 1.0 GHz, at most 4% of instances a round | setup +97.5 ps at func/SS, hold +17.2 ps at FF; 0 instances changed | slice-eco-1 | met (SIGNOFF PASS) |
 | ECO revision, top | 1.0 GHz | not run: the base top's closing rounds did not finish | | open |
 | boxes decided at the coarse levels | >= 1.0 per cycle | 1.000 | bench workload, slice-closure-1 sign-off | met in the bench |
@@ -61,7 +66,7 @@ global routes are the flow's estimates.
 | update to the coarse levels | <= 15 cycles from the slice port | 14 (level 4 written in cycle 13) | combiner message model, make model (bound 14 passes, 13 fails) | met in the model |
 | insertion delay | <= 595 ps, flat | 554.6 ps at SS, 388.4 ps at FF (func mode; scripts/clock_tree.tcl) | top-closure-1 (round 1) | met in func mode; shift not run |
 | skew | <= 100 ps, flat | 97.4 ps at SS, 100.9 ps at FF (func mode) | top-closure-1 (round 1) | open at FF (signoff/pending) |
-| port registers near the clock mean | sign-off's clocks check | slice pass; top pass (16 of 16 items) after round 1, where top-route-2 had 6 registers over | slice-closure-1, top-closure-1 | met at the slice; top in round 1 |
+| port registers near the clock mean | sign-off's clocks check | slice pass; top 14 of 440 over (top-route-3); on the earlier grid, pass after round 1 | slice-closure-1, top-route-3, top-closure-1 | met at the slice; open at the top |
 | SLVT share | <= 28% of cells | slice 17.7% of 21,140 (scripts/slvt_share.tcl); top 22.8% after its tree (not routed) | slice-closure-1, top-grt-6 | met at the slice |
 | slice starting utilization | 52% (standard cells, taps and macros over the core) | 51.9% at the floorplan (scripts/utilization.tcl) | slice-closure-1 | met |
 | slice die area | <= 28,600 um2 | 28,343.5 um2 (155.52 x 182.25 um) | slice-closure-1 | met |
@@ -70,7 +75,7 @@ global routes are the flow's estimates.
 | routing layers | slice M1-M6, top M1-M7 | slice routed on M2-M6 without a violation | slice-closure-1 | met at the slice |
 | DRC and LVS | no class of error beyond a stock block's | slice pass | slice-closure-1 | met at the slice |
 | scan | every flop on a chain | slice: 8 chains, shift simulated through each on the slice-route-5 netlist | slice-route-5 | met at the slice |
-| static IR drop | <= 3% per rail (2.0% slice, 1.0% top) | slice 0.74%; top 2.90% on VDD at slice 2's own node, of which about 18 mV lies in the analysis' connection to the block; 1.71% at the west queue macro away from the slices | slice-closure-1, top-closure-1 | open at the top |
+| static IR drop | <= 3% per rail (2.0% slice, 1.0% top) | slice 0.71% (sign-off, feed points every 5.4 um); top's own cells 6.26 mV on VDD and 6.37 mV on VSS against 6.3 mV (scripts/ir_sum.py), sum 1.78%; sign-off's check reads 2.75% at slice 2's own node, a fault of the check (signoff/pending, tool:) | slice-closure-1, top-route-3 | open at the top by 0.07 mV on VSS |
 | coverage | 90% of lines and branches | sign-off's coverage check passes | slice-closure-1 | met |
 | mutants | 85% of 30, 70% of 20 in control | sign-off's mutants check passes | slice-closure-1 | met |
 | cells | slice 27,000, top 18,000 (estimates) | slice 18,167 and top 28,319 at synthesis; slice 21,140 routed | synthesis-1, slice-closure-1 | recorded |
@@ -101,22 +106,24 @@ sign-off's rebuilt check compares them with each new build.
 
 Open, each listed in signoff/pending with its figure:
 
-- The top's timing in the new outline. Round 1 of the closing rounds
-  met hold and the port-register clock check and brought the region
-  updates within their cycle, but the tile-update counters, which it
-  moved out of the north band along with the combiner's buffers, miss
-  setup by up to 723 ps and carry 122 slew misses and one capacitance
-  miss on their new, unbuffered wires. Round 2 repairs them from a fresh
-  extraction (no setup or hold miss in its estimate, 5 slew misses
-  left), but its routing stopped at 197 violations; neither round
-  has had DRC, LVS or the function checks (runs/top-closure-1.rst).
-- The flat skew at the fast corner (100.9 ps against 100 after round 1,
-  the AXI registers earliest), flat timing, the scan shift through the
-  top's chains on its final netlist, and the top's IR drop: sign-off
-  reads 2.90% at slice 2's own node, of which about 18 mV lies in the
-  connection by which the analysis feeds a hardened block, and the top
-  still reaches 1.71% at the west queue macro against its 1.0%, so the
-  IR sum is about 3.6% per rail against 3%.
+- The top's timing. top-route-3 misses setup by 154.1 ps on 200
+  region-update endpoints and hold by 54.4 ps at the fast corner, with
+  316 slew misses and 14 port registers off the clock mean, before the
+  closing rounds (runs/top-route-3.rst). On the earlier grid, round 1
+  of those rounds met hold and the port-register check but left the
+  tile-update counters, which it had moved, 723 ps short on unbuffered
+  wires, and round 2 was not routed (runs/top-closure-1.rst). The
+  rounds have not yet run to the end on top-route-3, and the top has had
+  no DRC, LVS or function checks on a final layout.
+- The flat skew at the fast corner (100.9 ps against 100 after round 1
+  on the earlier grid, the AXI registers earliest), flat timing and the
+  scan shift through the top's chains on its final netlist.
+- The top's IR share: its own cells reach 6.37 mV on VSS against 6.3 mV
+  (1.0% of 0.63 V) at strip cells under slice 2's centre, where the
+  check brings the slice's current down an M7 strap, and 6.33 mV at the
+  west queue macro. The sum of the levels, 1.78%, is within 3%.
+  Sign-off's own IR item at the top stays open as a fault of the check
+  (2.75% at the slice nodes, runs/top-grid-1.rst).
 - The top's 1.0 GHz round, its sign-off and its hand-off views, which
   need the routed base top; release 1.0 therefore has not been made.
 - `make signoff` as a whole has not been run from a clean checkout; its
@@ -139,9 +146,13 @@ Known weaknesses, not yet mended:
 - A cell that a closing round moves loses the extraction of its wires in
   that round, so repair sees them as ideal; the second round repairs
   them from a fresh extraction.
-- The rerouting of a round's changed nets stopped on pins without an
-  access point and stalled near 200 violations on the top; rerouting
-  every net from the same guides also stopped at 197.
+- Rerouting only a round's changed nets stopped on pins without an
+  access point on the top, and the pass that flow/scripts/eco.tcl then
+  starts in the same session stalled at 197 violations; the same
+  database routed cleanly in a session of its own. The closing rounds
+  therefore reroute every net in one pass. The timing-ECO rounds still
+  reroute the changed nets first, and eco.tcl's fallback and its comment
+  stay as they are until a change that reruns the slice's round.
 - The slice's closing round added 625 hold buffers (3.05% of its
   instances) and rerouted every signal net, since rerouting only the
   changed nets had stalled (eco-1).
