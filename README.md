@@ -98,7 +98,9 @@ arrangements at global route (runs/slice-grt-7.rst). Stages of both
 levels are redone by a content stamp of their inputs at a pinned eight
 threads, the top's stamps hold the slice views and GDS that it was
 built against (runs/stamps-1.rst), and a slice rebuilt from a clean
-checkout gave the same databases as the one recorded. The ECO revision
+checkout gave the same databases as the one recorded; rebuilt again
+from its tree stage at commit c6dbe9e it gave the same netlist and views
+and passed sign-off with its record. The ECO revision
 has its own sign-off configurations (signoff/*_eco.toml) with a frozen
 table and a goal on each round's changed share, and the slice's
 hand-off views of both revisions are committed in views/, where
@@ -212,8 +214,9 @@ flat clock tree, flat timing, IR sum). Each own check has a `-bad`
 target that feeds it a bad input and expects it to fail (`make
 checks-bad`, `make scan-shift-bad`, `make reset-xcheck-bad`). It takes
 hours and runs outside CI; the slice's part took 86 minutes at eight
-threads (slice-closure-1), and the top's has not been timed in the new
-outline.
+threads (slice-closure-1), and the top from synthesis to its routed GDS
+about 2 h 40 min (top-route-3), before its closing rounds, which have
+not yet run to the end on that layout.
 
 `make signoff-eco`, after `make signoff`, makes the 1.0 GHz revision:
 a round on the slice (`ECO_PERIOD=1000`), its views, a round on the top
