@@ -42,7 +42,7 @@ closing rounds (`make top-closure`) balance again from sign-off's
 extraction, as they did on top-route-2's layout. Round 1 on top-route-3
 crashed in the timer after taking delay buffers out under the AXI clock
 gate; flow/scripts/clock_rebalance.tcl now drops the timer's arrivals
-before each update, and the rounds have not been run again. Round 2's
+after each edit, and the rounds have not been run again. Round 2's
 routing stall of the earlier layout came from routing again in a session
 whose first pass had stopped on an error; both rounds now reroute every
 net in one pass (runs/top-closure-1.rst). The figures below come from
