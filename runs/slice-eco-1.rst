@@ -56,3 +56,14 @@ passed every check::
    SIGNOFF PASS hiz_slice_eco: 30 passed; not applicable: antenna, levels, faults, record
 
 Not run: a top round, which needs a routed top.
+
+Sign-off was run again (``make signoff-slice-eco JOBS=6``, without a
+record) after the slice's feed points moved to every 5.4 um under the
+top's new M7 straps and the slice's base layout was rebuilt from its
+tree stage with the same netlist and DEF. The round's database was not
+made again, since its start is unchanged. Every check passed, and the
+IR check reads 5.15 mV (0.74%) where it read 0.71% in the base
+revision::
+
+   PASS  ir           2 of 2 items passed, 863 s
+   SIGNOFF PASS hiz_slice_eco: 31 passed; not applicable: antenna, levels, faults
