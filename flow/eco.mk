@@ -35,7 +35,7 @@ eco_round = $(call hiz_run,$(1),$(HIZ_ROOT)/flow/scripts/eco.tcl,eco) FLOW_VARIA
   cp $(call hiz_variant,$(1),$(ECO_VARIANT))/6_1_fill.sdc $(call hiz_variant,$(1),$(ECO_VARIANT))/6_final.sdc && \
   $(call hiz_orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) $(2) $(eco_clock) do-6_report do-gds
 
-.PHONY: slice-closure top-closure slice-eco slice-eco-views top-eco eco-count eco-count-bad
+.PHONY: slice-closure top-closure1 top-closure slice-eco slice-eco-views top-eco eco-count eco-count-bad
 
 # the base revision's closing round: sign-off's extraction of the routed slice, then a round on it for the
 # last hold misses, which only the routed clock wires show (runs/slice-closure-1.rst)
@@ -69,22 +69,30 @@ TOP_CLOSURE_LIMIT ?= 8
 export HIZ_PAD_STAGE_ROUTED = 20
 top_start_signoff = $(HIZ_BUILD)/signoff/hiz_top.start
 top_round_signoff = $(HIZ_BUILD)/signoff/hiz_top.round1
-top_closure_args = root=$(HIZ_ROOT) label='hiz_top closing round' stamp=$(hiz_top_final)/6_final.stamp \
-  result='$(addprefix $(hiz_top_final)/,6_final.odb 6_final.gds 6_final.spef 6_final.v)' \
-  previous=$(call hiz_stamp,hiz_top,final) \
-  config=$(HIZ_ROOT)/flow/hiz_top/config.mk variables='SDC_FILE PRE_GLOBAL_ROUTE_TCL HIZ_BLOCK_VIEW' \
+hiz_top_round1 = $(call hiz_variant,hiz_top,closure1)
+top_round_args = root=$(HIZ_ROOT) config=$(HIZ_ROOT)/flow/hiz_top/config.mk \
+  variables='SDC_FILE PRE_GLOBAL_ROUTE_TCL HIZ_BLOCK_VIEW' \
   inputs='$(addprefix $(HIZ_ROOT)/flow/scripts/,eco.tcl clock_rebalance.tcl strays.tcl) $(HIZ_ROOT)/scripts/eco_changes.tcl' \
   $(hiz_settings) setting=ECO_LIMIT=$(TOP_CLOSURE_LIMIT) setting=ECO_ROUTE=all setting=ECO_REMOVE_BUFFERS=1 \
-  setting=ROUND1_REPAIRS='clock strays design setup hold' setting=ROUND2_REPAIRS='design setup hold' \
   slice='$(hiz_slice_files)'
+top_round1_args = $(top_round_args) label='hiz_top closing round 1' stamp=$(hiz_top_round1)/6_final.stamp \
+  result='$(addprefix $(hiz_top_round1)/,6_final.odb 6_final.gds 6_final.spef 6_final.v)' \
+  previous=$(call hiz_stamp,hiz_top,final) setting=ROUND1_REPAIRS='clock strays design setup hold'
+top_closure_args = $(top_round_args) label='hiz_top closing round 2' stamp=$(hiz_top_final)/6_final.stamp \
+  result='$(addprefix $(hiz_top_final)/,6_final.odb 6_final.gds 6_final.spef 6_final.v)' \
+  previous=$(hiz_top_round1)/6_final.stamp setting=ROUND2_REPAIRS='design setup hold'
 
-top-closure: top-final
-	$(call hiz_staged,$(hiz_top_final)/6_final.stamp,$(top_closure_args), \
+# each round has its own stamp, so a stop after round 1 resumes at round 2
+top-closure1: top-final
+	$(call hiz_staged,$(hiz_top_round1)/6_final.stamp,$(top_round1_args), \
 	  cd $(HIZ_ROOT) && signoff run signoff/hiz_top.toml -D layout=base --only parasitics -j $(HIZ_CORES) --out $(top_start_signoff) && \
 	  $(MAKE) --no-print-directory -f $(HIZ_ROOT)/flow/flow.mk top-eco ECO_VARIANT=closure1 ECO_FROM=base \
 	    ECO_REPAIRS='clock strays design setup hold' ECO_ROUTE=all ECO_REMOVE_BUFFERS=1 ECO_LIMIT=$(TOP_CLOSURE_LIMIT) \
-	    ECO_PARASITICS=$(top_start_signoff)/parasitics && \
-	  signoff run signoff/hiz_top.toml -D layout=closure1 --only parasitics -j $(HIZ_CORES) --out $(top_round_signoff) && \
+	    ECO_PARASITICS=$(top_start_signoff)/parasitics)
+
+top-closure: top-closure1
+	$(call hiz_staged,$(hiz_top_final)/6_final.stamp,$(top_closure_args), \
+	  cd $(HIZ_ROOT) && signoff run signoff/hiz_top.toml -D layout=closure1 --only parasitics -j $(HIZ_CORES) --out $(top_round_signoff) && \
 	  $(MAKE) --no-print-directory -f $(HIZ_ROOT)/flow/flow.mk top-eco ECO_VARIANT=$(HIZ_TOP_LAYOUT) ECO_FROM=closure1 \
 	    ECO_REPAIRS='design setup hold' ECO_ROUTE=all ECO_REMOVE_BUFFERS=1 ECO_LIMIT=$(TOP_CLOSURE_LIMIT) \
 	    ECO_PARASITICS=$(top_round_signoff)/parasitics)
