@@ -1,4 +1,4 @@
-# cells of the top's buses that legalisation carried into the north band. Placement repair buffers a net from the
+# buffers of the top's buses that legalisation carried into the north band. Placement repair buffers a net from the
 # strip to the west region along a Steiner tree that may cut across a slice; a buffer that lands over the slice is
 # legalised to the nearest row, which can be the north band, and the net then climbs over the slice and back on M7
 # (runs/top-closure-1.rst). Such cells are moved to the middle of their pins, kept out of the slice row, in a few
@@ -49,9 +49,40 @@ foreach inst [$block getInsts] {
   if {[[$inst getBBox] yMin] < $row_north || [regexp {^(hold|input|output)} [$inst getName]] || [hiz_north_owned $inst]} {
     continue
   }
+  # buffers and inverters only. The tile-update counters' flops and gates take their data from the north band, so
+  # the middle of their pins lies over a slice; moved to the strip with their buffers, their paths crossed the
+  # slice twice on M7, where no buffer can stand (runs/top-closure-2.rst)
+  if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+    continue
+  }
   dict set movable [$inst getName] [$inst getLocation]
 }
-puts "strays: [dict size $movable] cells of other units in the north band"
+# a chain of buffers that reaches a cell staying in the north band belongs there
+set kept 1
+while {$kept} {
+  set kept 0
+  dict for {name location} $movable {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst ne $inst && ![dict exists $movable [$other_inst getName]] && [[$other_inst getBBox] yMin] >= $row_north} {
+          dict unset movable $name
+          set kept 1
+          break
+        }
+      }
+      if {![dict exists $movable $name]} {
+        break
+      }
+    }
+  }
+}
+puts "strays: [dict size $movable] buffers of other units in the north band"
 
 proc hiz_middle {values} {
   expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}
@@ -120,4 +151,4 @@ dict for {name location} $movable {
   }
   lappend ::hiz_moved $name
 }
-puts "strays: [llength $::hiz_moved] cells moved toward their pins"
+puts "strays: [llength $::hiz_moved] buffers moved toward their pins"
