@@ -51,6 +51,10 @@ top-closure-1b   eb3e1c1  detailed route  n/r     n/r       n/r    n/a          
 top-grid-1       c6dbe9e  grid analysis   n/a     n/a       n/a    n/a             n/a  n/a    top-grid-1.rst, IR on top-closure-1a
 slice-closure-1  c6dbe9e  final (ECO)     +137.8  0         +17.3  none            0    2,558  slice-closure-1.rst, rebuilt, same netlist
 top-route-3      eb3e1c1  sign-off        -154.1  -5,722    -54.4  none            0    n/r    top-route-3.rst, timing and layout
+top-closure-2a   1349f48  final (ECO)     -869.3  -12,337   +5.2   n/a             0    n/r    top-closure-2.rst, round 1, read by round 2
+top-closure-2b   1349f48  sign-off        -641.9  -11,430   +9.9   n/a             0    4,400  top-closure-2.rst, round 2, every group
+top-closure-2c   84ed1f5  final (ECO)     -760.5  -10,882   n/r    n/a             0    n/r    top-closure-2.rst, round 3, flow extraction
+top-closure-2d   f3091f0  sign-off        -30.5   -478      +0.7   n/a             0    n/r    top-closure-2.rst, round 1 with the mended stray step
 ===============  =======  ==============  ======  ========  =====  ==============  ===  =====  ==================================
 
 n/a: the stage does not have the figure. n/r: not recorded by that run.

@@ -26,27 +26,29 @@ instance and the ECO revision of the slice also ends `SIGNOFF PASS`
 (runs/slice-eco-1.rst).
 
 The top (716.04 x 213.57 um, 3.35:1, within the 153,000 um2 ceiling)
-is routed in its new outline but not signed off. Its grid now has M5
-and M6 straps at 2.7 um in its own area and M7 straps at 5.4 um, which
-took the IR drop of its own cells from 11.9 to 6.4 mV
-(runs/top-grid-1.rst). Sign-off's IR check still reads about 19 mV at
-each slice's own node, because it feeds a hardened block's current in at
-the middle of each supply pin; that item is listed as a fault of the
-check, and scripts/ir_sum.py judges the top's share over its own cells.
-The top rebuilt with that grid (top-route-3, commit eb3e1c1) routes
-without a violation; sign-off's timing and layout groups read setup at
--154.1 ps on 200 endpoints, hold at -54.4 ps on 113 and 316 slew misses,
-the misses of top-route-2 but larger. They come from register groups
-that the tree step balanced with placement parasitics, which the
-closing rounds (`make top-closure`) balance again from sign-off's
-extraction, as they did on top-route-2's layout. Round 1 on top-route-3
-crashed in the timer after taking delay buffers out under the AXI clock
-gate; flow/scripts/clock_rebalance.tcl now drops the timer's arrivals
-after each edit, and the rounds have not been run again. Round 2's
-routing stall of the earlier layout came from routing again in a session
-whose first pass had stopped on an error; both rounds now reroute every
-net in one pass (runs/top-closure-1.rst). The figures below come from
-the runs named, made at the commits that their records give.
+is routed and has been through the whole of sign-off, but is not signed
+off. Its best layout is round 2 of the closing rounds on top-route-3
+(top-closure-2, flow of commit 1349f48). It passes DRC, LVS, the
+levels check, the outline goals, hold at every corner, the port
+registers' clock check, the flat clock tree (skew 77.6 ps at SS and
+90.1 ps at FF), the scan shift through all 40 chains and the function
+checks. Setup misses by 641.9 ps on 36 endpoints, all of them
+tile-update counters. The closing rounds' stray step had moved their
+flops, gates and buffers from the north band to the strip, so each path
+crosses a slice twice on M7, where no buffer can stand. A third repair
+round on the routed top could not mend them (-760.5 ps). The stray
+step now moves only buffers, and none on a chain that reaches a cell
+staying in the north band (commit f3091f0). Round 1 run again with it
+reads -30.5 ps on 46 endpoints at SS in sign-off, with hold and the
+port registers' clock check met; round 2, which repairs from a fresh
+extraction of round 1, has not yet run with it. The top's grid has M5 and M6 straps at 2.7 um in
+its own area and M7 straps at 5.4 um (runs/top-grid-1.rst). Sign-off's
+IR check reads about 19 mV at each slice's own node, because it feeds a
+hardened block's current in at the middle of each supply pin. That
+item is listed as a fault of the check, and scripts/ir_sum.py judges
+the top's share over its own cells, which is 0.09 mV over on VSS. The
+figures below come from the runs named, made at the commits that their
+records give.
 
 ## Targets and results
 
@@ -57,25 +59,25 @@ global routes are the flow's estimates.
 | Target | Specified | Measured | Run | State |
 |---|---|---|---|---|
 | core clock, slice | 960 MHz, slack >= 0 | setup +137.8 ps at func/SS; hold +17.3 ps at FF | slice-closure-1 | met (SIGNOFF PASS) |
-| core clock, top | 960 MHz, slack >= 0 | setup -154.1 ps on 200 endpoints, hold -54.4 ps at FF on 113 (before the closing rounds); on the earlier grid round 1 of the closing rounds met hold and read -723.3 ps on the counters it moved | top-route-3, top-closure-1 (round 1) | open (signoff/pending) |
+| core clock, top | 960 MHz, slack >= 0 | setup -641.9 ps on 36 tile-update counter endpoints at SS (-370.3 ps on 3 at FF); hold met at every corner (+9.9 ps at FF); flat hold -3.6 ps at FF on one slice output | top-closure-2 (round 2) | open (signoff/pending) |
 | ECO revision, slice | 1.0 GHz, at most 4% of instances a round | setup +97.5 ps at func/SS, hold +17.2 ps at FF; 0 instances changed | slice-eco-1 | met (SIGNOFF PASS) |
-| ECO revision, top | 1.0 GHz | not run: the base top's closing rounds did not finish | | open |
+| ECO revision, top | 1.0 GHz | not run: the base top is not yet closed | | open |
 | boxes decided at the coarse levels | >= 1.0 per cycle | 1.000 | bench workload, slice-closure-1 sign-off | met in the bench |
 | block queries per slice | >= 1.0 per cycle | 1.000 (0.980 with updates) | bench workload, slice-closure-1 sign-off | met in the bench |
 | new-block update interval | <= 16 cycles | 16 | bench workload, slice-closure-1 sign-off | met in the bench |
 | update to the coarse levels | <= 15 cycles from the slice port | 14 (level 4 written in cycle 13) | combiner message model, make model (bound 14 passes, 13 fails) | met in the model |
-| insertion delay | <= 595 ps, flat | 554.6 ps at SS, 388.4 ps at FF (func mode; scripts/clock_tree.tcl) | top-closure-1 (round 1) | met in func mode; shift not run |
-| skew | <= 100 ps, flat | 97.4 ps at SS, 100.9 ps at FF (func mode) | top-closure-1 (round 1) | open at FF (signoff/pending) |
-| port registers near the clock mean | sign-off's clocks check | slice pass; top 14 of 440 over (top-route-3); on the earlier grid, pass after round 1 | slice-closure-1, top-route-3, top-closure-1 | met at the slice; open at the top |
-| SLVT share | <= 28% of cells | slice 17.7% of 21,140 (scripts/slvt_share.tcl); top 22.8% after its tree (not routed) | slice-closure-1, top-grt-6 | met at the slice |
+| insertion delay | <= 595 ps, flat | 554.7 ps at SS, 387.4 ps at FF, func and shift modes (scripts/clock_tree.tcl) | top-closure-2 (round 2) | met |
+| skew | <= 100 ps, flat | 77.6 ps at SS, 90.1 ps at FF, func and shift modes | top-closure-2 (round 2) | met |
+| port registers near the clock mean | sign-off's clocks check | pass at both levels | slice-closure-1, top-closure-2 | met |
+| SLVT share | <= 28% of cells | slice 17.7% of 21,140, top 23.7% of 33,775, 19.4% over the hierarchy (scripts/slvt_share.tcl) | slice-closure-1, top-closure-2 | met |
 | slice starting utilization | 52% (standard cells, taps and macros over the core) | 51.9% at the floorplan (scripts/utilization.tcl) | slice-closure-1 | met |
 | slice die area | <= 28,600 um2 | 28,343.5 um2 (155.52 x 182.25 um) | slice-closure-1 | met |
-| top die area and ratio | <= 153,000 um2, 2.7 to 3.4 | 152,925 um2, 3.35 (716.04 x 213.57 um) | top-place-5 | met at placement |
-| channels between slices | <= 12 um | 8.208 um | top-place-5 | met at placement |
-| routing layers | slice M1-M6, top M1-M7 | slice routed on M2-M6 without a violation | slice-closure-1 | met at the slice |
-| DRC and LVS | no class of error beyond a stock block's | slice pass | slice-closure-1 | met at the slice |
-| scan | every flop on a chain | slice: 8 chains, shift simulated through each on the slice-route-5 netlist | slice-route-5 | met at the slice |
-| static IR drop | <= 3% per rail (2.0% slice, 1.0% top) | slice 0.71% (sign-off, feed points every 5.4 um); top's own cells 6.26 mV on VDD and 6.37 mV on VSS against 6.3 mV (scripts/ir_sum.py), sum 1.78%; sign-off's check reads 2.75% at slice 2's own node, a fault of the check (signoff/pending, tool:) | slice-closure-1, top-route-3 | open at the top by 0.07 mV on VSS |
+| top die area and ratio | <= 153,000 um2, 2.7 to 3.4 | 152,925 um2, 3.35 (716.04 x 213.57 um) | top-closure-2 | met (sign-off's goals) |
+| channels between slices | <= 12 um | 8.208 um (scripts/channel_width.tcl) | top-closure-2 | met |
+| routing layers | slice M1-M6, top M1-M7 | both routed without a violation within their layers (sign-off's routing check) | slice-closure-1, top-closure-2 | met |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels | slice-closure-1, top-closure-2 | met |
+| scan | every flop on a chain | shift simulated through each chain of the final netlists: slice 8 chains, top 40 chains with 10,918 flops | slice-route-5, top-closure-2 | met |
+| static IR drop | <= 3% per rail (2.0% slice, 1.0% top) | slice 0.71% (sign-off, feed points every 5.4 um); top's own cells 6.28 mV on VDD and 6.39 mV on VSS against 6.3 mV (scripts/ir_sum.py), sum 1.78% and 1.71%; sign-off's check reads 2.75% at slice 2's own node, a fault of the check (signoff/pending, tool:) | slice-closure-1, top-closure-2 | open at the top by 0.09 mV on VSS |
 | coverage | 90% of lines and branches | sign-off's coverage check passes | slice-closure-1 | met |
 | mutants | 85% of 30, 70% of 20 in control | sign-off's mutants check passes | slice-closure-1 | met |
 | cells | slice 27,000, top 18,000 (estimates) | slice 18,167 and top 28,319 at synthesis; slice 21,140 routed | synthesis-1, slice-closure-1 | recorded |
@@ -108,24 +110,26 @@ sign-off's rebuilt check compares them with each new build.
 
 Open, each listed in signoff/pending with its figure:
 
-- The top's timing. top-route-3 misses setup by 154.1 ps on 200
-  region-update endpoints and hold by 54.4 ps at the fast corner, with
-  316 slew misses and 14 port registers off the clock mean, before the
-  closing rounds (runs/top-route-3.rst). On the earlier grid, round 1
-  of those rounds met hold and the port-register check but left the
-  tile-update counters, which it had moved, 723 ps short on unbuffered
-  wires, and round 2 was not routed (runs/top-closure-1.rst). The
-  rounds have not yet run to the end on top-route-3, and the top has had
-  no DRC, LVS or function checks on a final layout.
-- The flat skew at the fast corner (100.9 ps against 100 after round 1
-  on the earlier grid, the AXI registers earliest), flat timing and the
-  scan shift through the top's chains on its final netlist.
-- The top's IR share: its own cells reach 6.37 mV on VSS against 6.3 mV
+- The top's setup. Round 2 of the closing rounds (top-closure-2)
+  misses by 641.9 ps on 36 tile-update counter endpoints, with 34 slew
+  misses on the same wires, because round 1's stray step had moved
+  those cells to the strip. The step was mended at commit f3091f0;
+  round 1 run again with it reads -30.5 ps on 46 endpoints
+  (runs/top-closure-2.rst), and round 2 with it has not run.
+- Flat hold at the fast corner: -3.6 ps on slice 2's `rgn_data[9]` into
+  its strip register, which sign-off, working with the slice's Liberty
+  view, reads at +24.0 ps. The view gives that output about 27 ps later
+  than the flat analysis; the cause in the view writer is not yet
+  traced.
+- The top's IR share: its own cells reach 6.39 mV on VSS against 6.3 mV
   (1.0% of 0.63 V) at strip cells under slice 2's centre, where the
-  check brings the slice's current down an M7 strap, and 6.33 mV at the
-  west queue macro. The sum of the levels, 1.78%, is within 3%.
-  Sign-off's own IR item at the top stays open as a fault of the check
-  (2.75% at the slice nodes, runs/top-grid-1.rst).
+  check brings the slice's current down an M7 strap. The sum of the
+  levels, 1.78%, is within 3%. Sign-off's own IR item at the top stays
+  open as a fault of the check (2.75% at the slice nodes,
+  runs/top-grid-1.rst).
+- Sign-off's record check at the top compares with top-route-1's
+  figures in runs/signoff.csv, which a `--record` run rewrites once the
+  top passes.
 - The top's 1.0 GHz round, its sign-off and its hand-off views, which
   need the routed base top; release 1.0 therefore has not been made.
 - `make signoff` as a whole has not been run from a clean checkout; its
@@ -145,6 +149,10 @@ Known weaknesses, not yet mended:
   (runs/top-closure-1.rst). The delay chains that the rounds add stand
   beside their drivers and scale with the corner unlike the slice's
   tree, which leaves the AXI registers early at the fast corner.
+- Repair in a round gives the nets that it makes no parasitics (it
+  falls back to wire-load models), and a buffer that it puts over a
+  slice is legalised up to 92 um away, so a round cannot buffer a wire
+  that crosses a slice (top-closure-2).
 - A cell that a closing round moves loses the extraction of its wires in
   that round, so repair sees them as ideal; the second round repairs
   them from a fresh extraction.
@@ -215,8 +223,8 @@ target that feeds it a bad input and expects it to fail (`make
 checks-bad`, `make scan-shift-bad`, `make reset-xcheck-bad`). It takes
 hours and runs outside CI; the slice's part took 86 minutes at eight
 threads (slice-closure-1), and the top from synthesis to its routed GDS
-about 2 h 40 min (top-route-3), before its closing rounds, which have
-not yet run to the end on that layout.
+about 2 h 40 min (top-route-3), and each of the top's two closing
+rounds spends about an hour rerouting every net (top-closure-2).
 
 `make signoff-eco`, after `make signoff`, makes the 1.0 GHz revision:
 a round on the slice (`ECO_PERIOD=1000`), its views, a round on the top
@@ -234,8 +242,9 @@ large ones with their sizes and runs in views/REVISION/manifest.txt.
 Each stage of `make slice-final` and `make top-final` is redone only
 when the content stamp of its inputs has changed (flow/stages.mk); the
 top's stamps hold the slice views and GDS, and `make signoff-top`
-refuses a top built against other ones (`make top-slice-match`). Every
-stage and check runs at eight threads.
+refuses a top built against other ones (`make top-slice-match`). The
+top's two closing rounds (`make top-closure1`, then `make top-closure`)
+have a stamp each. Every stage and check runs at eight threads.
 
 A timing-ECO round on a routed level is `make slice-eco` or `make
 top-eco` (flow/eco.mk): it reads the level's final database and
