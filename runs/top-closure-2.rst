@@ -117,7 +117,12 @@ ps in round 2's start::
    fail setup/func/SS: -0.030484 ns (at least 0), u_counters/update_taken[1]$_SDFF_PP0_/QN to u_counters/g_count[3].low[11]$_SDFF_PP0_/D; 46 of 7767 endpoints miss, by 0.4778 ns in all
    fail slew/func/SS: 56 pins over; worst u_counters/wire12415/A 0.5015 ns (at most 0.32), wire12413/A 0.4792 ns (at most 0.32)
 
-These are the misses that round 2 exists to repair, from a fresh
+Hold and the clocks check are met, routing passes, and the IR figures
+are those of round 2; sign-off's own IR item, listed as a fault of the
+check, was tried again on both layouts and read 2.75% at slice 2's node
+as before (the top's own instances 6.28 mV on VDD and
+6.39 mV on VSS in scripts/ir_sum.py). These are the misses that round 2
+exists to repair, from a fresh
 extraction of round 1. Round 2 with the mended step was not run in this
 session, because it takes about 70 minutes and would have ended after
 the session's landing time.
@@ -136,7 +141,7 @@ slew misses, func/SS        316               34                  56
 port registers off mean     14                0                   0
 flat insertion, SS / FF     n/r               554.7 / 387.4 ps    n/r
 flat skew, SS / FF          n/r               77.6 / 90.1 ps      n/r
-IR drop at the slice nodes  2.75%             2.75% (tool)        see below
+IR drop at the slice nodes  2.75%             2.75% (tool)        2.75% (tool)
 router violations           0                 0                   0
 DRC and LVS                 n/r               pass                n/r
 ==========================  ================  ==================  ====================
