@@ -29,10 +29,11 @@ The top (716.04 x 213.57 um, 3.35:1, within the 153,000 um2 ceiling)
 is routed and has been through the whole of sign-off, but is not signed
 off. Its best layout is round 2 of the closing rounds on top-route-3
 (top-closure-2, flow of commit 1349f48). It passes DRC, LVS, the
-levels check, the outline goals, hold at every corner, the port
-registers' clock check, the flat clock tree (skew 77.6 ps at SS and
-90.1 ps at FF), the scan shift through all 40 chains and the function
-checks. Setup misses by 641.9 ps on 36 endpoints, all of them
+levels check, the outline goals, sign-off's hold at every corner, the
+port registers' clock check, the bench on RTL and netlist,
+equivalence, the flat clock tree (skew 77.6 ps at SS and 90.1 ps at FF)
+and the scan shift through all 40 chains. The flat timing check finds
+one hold miss of 3.6 ps at FF that sign-off does not see. Setup misses by 641.9 ps on 36 endpoints, all of them
 tile-update counters. The closing rounds' stray step had moved their
 flops, gates and buffers from the north band to the strip, so each path
 crosses a slice twice on M7, where no buffer can stand. A third repair
@@ -41,8 +42,8 @@ step now moves only buffers, and none on a chain that reaches a cell
 staying in the north band (commit f3091f0). Round 1 run again with it
 reads -30.5 ps on 46 endpoints at SS in sign-off, with hold and the
 port registers' clock check met; round 2, which repairs from a fresh
-extraction of round 1, has not yet run with it. The top's grid has M5 and M6 straps at 2.7 um in
-its own area and M7 straps at 5.4 um (runs/top-grid-1.rst). Sign-off's
+extraction of round 1, has not yet run with it. The top's grid has M5
+and M6 straps at 2.7 um in its own area and M7 straps at 5.4 um (runs/top-grid-1.rst). Sign-off's
 IR check reads about 19 mV at each slice's own node, because it feeds a
 hardened block's current in at the middle of each supply pin. That
 item is listed as a fault of the check, and scripts/ir_sum.py judges
