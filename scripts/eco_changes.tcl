@@ -6,6 +6,10 @@ proc eco_is_fill {master_name} {
 # function, drive and Vt of an ASAP7 cell name (NAND2xp5_ASAP7_75t_L gives NAND2 p5 L); empty for other masters
 proc eco_cell_kind {master_name} {
   if {[regexp {^(.+)x([0-9p][0-9a-z]*)_ASAP7_75t_(R|L|SL)$} $master_name -> function drive flavour]} {
+    # the clock inverters are inverters of other sizes
+    if {$function eq "CKINVDC"} {
+      set function INV
+    }
     return [list $function $drive $flavour]
   }
   return {}

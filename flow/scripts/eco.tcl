@@ -85,6 +85,9 @@ foreach repair $repairs {
     crossings {
       source $::env(HIZ_ROOT)/flow/scripts/crossings.tcl
     }
+    slews {
+      source $::env(HIZ_ROOT)/flow/scripts/slews.tcl
+    }
     design {
       # slew and capacitance hold in shift mode too, so the scan controls' trees are repaired with them free
       unset_case_analysis [get_ports {scan_en test_mode}]
@@ -98,7 +101,7 @@ foreach repair $repairs {
       repair_timing_helper -hold -max_buffer_percent $limit
     }
     default {
-      utl::error FLW 941 "eco: no repair named $repair (clock, strays, crossings, design, setup, hold)"
+      utl::error FLW 941 "eco: no repair named $repair (clock, strays, crossings, slews, design, setup, hold)"
     }
   }
 }
@@ -161,9 +164,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[info exists ::hiz_rebalance_nets]} {
-  foreach net $::hiz_rebalance_nets {
-    dict set touched [$net getName] $net
+foreach list {::hiz_rebalance_nets ::hiz_reroute_nets} {
+  if {[info exists $list]} {
+    foreach net [set $list] {
+      dict set touched [$net getName] $net
+    }
   }
 }
 set rerouted 0

@@ -1,0 +1,281 @@
+# nets over the slew limit. Repair in a round reads sign-off's extraction, which has no wire for a net that the
+# round itself makes, so slew repair sized each new repeater for its pins alone (EST-0027). Round 3 of the closing
+# rounds left a BUFx2 on a 200 um wire from the strip to the west region at 0.402 ns against 0.32, and placement
+# estimates of the other misses read them under the limit (runs/top-closure-4.rst). So a driver is first sized up
+# on sign-off's extraction, whose wire stays valid while the cell keeps its place. A net that no size mends is
+# repaired from placement estimates of every net, with a margin, with all other nets kept, so that nothing that
+# sign-off passed is buffered again; a net that this leaves as it was gets a buffer for its far loads. Nets across the slice row are kept by the crossings step and get twice the width and spacing on
+# M4 to M7 instead, since a buffer on them would stand over a slice.
+set block [ord::get_db_block]
+set margin 20
+set sizing_margin 0.95
+
+# pins over the limit in the present parasitics, at any corner, with their limits
+proc hiz_slew_violators {} {
+  sta::with_output_to_variable text {report_check_types -max_slew -violators}
+  set pins [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([-0-9.e]+)\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> pin limit]} {
+      dict set pins $pin $limit
+    }
+  }
+  set count [sta::max_slew_violation_count]
+  if {[dict size $pins] != $count} {
+    utl::error FLW 960 "slews: read [dict size $pins] pins over the slew limit from the report, where STA counts $count"
+  }
+  return $pins
+}
+
+# net of a pin or a port
+proc hiz_pin_net {name} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $name]
+  if {$iterm ne "NULL"} {
+    return [$iterm getNet]
+  }
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL"} {
+    return [$bterm getNet]
+  }
+  utl::error FLW 961 "slews: no pin or port $name"
+}
+
+# a net on a cell that the round added or changed
+proc hiz_net_changed {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![dict exists $::start $name] || [dict get $::start $name] ne [[$inst getMaster] getName]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc hiz_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# worst slew over the loads of a net and over the nets into its driver, in the library's unit
+proc hiz_worst_slew {net} {
+  set worst 0.0
+  set nets [list $net]
+  set driver [hiz_driver $net]
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  foreach other $nets {
+    foreach iterm [$other getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [sta::find_pin [$iterm getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+  }
+  return $worst
+}
+
+# drive strength of a cell name's drive token, for ordering (p5 is 0.5, 16f is 16)
+proc hiz_drive {token} {
+  regexp {^(p?)([0-9]+)} $token -> point digits
+  expr {$point eq "p" ? "0.$digits" : $digits}
+}
+
+set targets [dict create]
+set limits [dict create]
+set crossing {}
+dict for {pin pin_limit} [hiz_slew_violators] {
+  set net [hiz_pin_net $pin]
+  if {[info exists ::hiz_kept_nets] && $net in $::hiz_kept_nets} {
+    if {$net ni $crossing} {
+      lappend crossing $net
+    }
+    continue
+  }
+  dict set targets [$net getName] $net
+  if {![dict exists $limits [$net getName]] || $pin_limit < [dict get $limits [$net getName]]} {
+    dict set limits [$net getName] $pin_limit
+  }
+}
+puts "slews: [expr {[dict size $targets] + [llength $crossing]}] nets over the slew limit in sign-off's extraction, [llength $crossing] of them across the slice row"
+
+# twice the width and spacing on M4 to M7 for the crossing nets over the limit
+if {[llength $crossing]} {
+  set tech [ord::get_db_tech]
+  set units [$tech getDbUnitsPerMicron]
+  set widths {}
+  set spacings {}
+  foreach layer {M4 M5 M6 M7} {
+    set shape [$tech findLayer $layer]
+    lappend widths $layer [expr {2.0 * [$shape getWidth] / $units}]
+    lappend spacings $layer [expr {2.0 * [$shape getSpacing] / $units}]
+  }
+  if {[$block findNonDefaultRule hiz_crossing] eq "NULL"} {
+    create_ndr -name hiz_crossing -width $widths -spacing $spacings
+  }
+  foreach net $crossing {
+    assign_ndr -ndr hiz_crossing -net [$net getName]
+    lappend ::hiz_reroute_nets $net
+    puts "slews: [$net getName] routed at twice the width and spacing"
+  }
+}
+
+# drivers sized up on sign-off's extraction: the smallest size of the same function and threshold voltage that
+# brings the net and the nets into the driver under the limit with 5% to spare
+set masters {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    lappend masters [$master getName]
+  }
+}
+set sized {}
+dict for {name net} $targets {
+  set driver [hiz_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set original [[$inst getMaster] getName]
+  set kind [eco_cell_kind $original]
+  if {![llength $kind]} {
+    continue
+  }
+  lassign $kind function drive flavour
+  set candidates {}
+  foreach master_name $masters {
+    set other [eco_cell_kind $master_name]
+    if {[llength $other] && [lindex $other 0] eq $function && [lindex $other 2] eq $flavour
+        && [hiz_drive [lindex $other 1]] > [hiz_drive $drive] && ![string match CKINVDC* $master_name]} {
+      lappend candidates [list [hiz_drive [lindex $other 1]] $master_name]
+    }
+  }
+  set goal [expr {$sizing_margin * [dict get $limits $name]}]
+  set chosen ""
+  foreach candidate [lsort -real -index 0 $candidates] {
+    set master_name [lindex $candidate 1]
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $master_name]} {
+        set barred 1
+      }
+    }
+    if {$barred} {
+      continue
+    }
+    replace_cell [$inst getName] $master_name
+    if {[hiz_worst_slew $net] <= $goal} {
+      set chosen $master_name
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    replace_cell [$inst getName] $original
+    continue
+  }
+  lappend sized $name
+  puts [format "slews: %s %s to %s, driving %s (%.1f against %.1f)" [$inst getName] $original $chosen $name \
+    [hiz_worst_slew $net] [dict get $limits $name]]
+}
+foreach name $sized {
+  dict unset targets $name
+}
+puts "slews: [llength $sized] drivers sized up, [dict size $targets] nets left for buffering"
+
+# the rest, and nets of this round's cells that miss by estimate, from placement estimates
+proc hiz_net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {$iterm getName}]
+}
+set unmended [dict create]
+dict for {name net} $targets {
+  dict set unmended $name [hiz_net_pins $net]
+}
+estimate_parasitics -placement
+set estimated 0
+foreach pin [dict keys [hiz_slew_violators]] {
+  set net [hiz_pin_net $pin]
+  if {[dict exists $targets [$net getName]] || $net in $crossing || [$net isDoNotTouch]} {
+    continue
+  }
+  if {[hiz_net_changed $net]} {
+    dict set targets [$net getName] $net
+    incr estimated
+  }
+}
+puts "slews: $estimated nets of this round's cells over the slew limit by estimate"
+
+set kept {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
+    continue
+  }
+  if {![dict exists $targets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend kept $net
+  }
+}
+
+# slew holds in shift mode too, as in the design repair
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $margin -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+foreach net $kept {
+  $net setDoNotTouch 0
+}
+
+# a net that repair left as it was: the far half of its loads gets the strongest buffer of the driver's threshold
+# voltage at their centre
+set split 0
+dict for {name pins} $unmended {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [hiz_net_pins $net] ne $pins} {
+    continue
+  }
+  set driver [hiz_driver $net]
+  if {$driver eq "NULL"} {
+    puts "slews: $name has no driving cell and no repair, left as it is"
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+    }
+  }
+  if {[llength $loads] < 2} {
+    puts "slews: $name has one load and no repair, left as it is"
+    continue
+  }
+  set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+  set x_sum 0
+  set y_sum 0
+  foreach load $far {
+    set x_sum [expr {$x_sum + [lindex $load 2]}]
+    set y_sum [expr {$y_sum + [lindex $load 3]}]
+  }
+  set cell BUFx16f_ASAP7_75t_[lindex [eco_cell_kind [[[$driver getInst] getMaster] getName]] 2]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "slew_split_[incr split]"]
+  set output [odb::dbNet_create $block "net_slew_split_$split"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach load $far {
+    set iterm [lindex $load 1]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation [expr {round($x_sum / [llength $far])}] [expr {round($y_sum / [llength $far])}]
+  $buffer setPlacementStatus PLACED
+  puts [format "slews: %s gets a %s (%s) for %d of its %d loads" $name $cell [$buffer getName] [llength $far] [llength $loads]]
+}
+
+set left [dict size [hiz_slew_violators]]
+puts "slews: $left pins over the slew limit by estimate after repair"
