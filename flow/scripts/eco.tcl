@@ -234,6 +234,22 @@ proc eco_free_pins {route_log} {
   return $freed
 }
 
+# a marker between nets that the round did not take up, supplies among them, is the start's own: the router finds
+# such markers on round 3's database with no net taken up at all, where sign-off's DRC passed
+# (runs/top-closure-4.rst). Once every wire is taken up, every marker counts.
+set eco_all_taken 0
+proc eco_marker_inherited {marker} {
+  if {$::eco_all_taken || ![regexp {srcs:([^\n]*)} $marker -> sources] || [string trim $sources] eq ""} {
+    return 0
+  }
+  foreach source [string trim $sources] {
+    if {![regexp {^net:(.+)$} $source -> name] || [dict exists $::touched $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc eco_route {pass args} {
   set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
   set route_log $::env(REPORTS_DIR)/eco_route_$pass.log
@@ -250,12 +266,21 @@ proc eco_route {pass args} {
     return -1
   }
   set violations 0
+  set inherited 0
   if {[file exists $drc_report]} {
     set channel [open $drc_report]
-    set violations [regexp -all {violation type:} [read $channel]]
+    set text [read $channel]
     close $channel
+    foreach marker [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+      if {[eco_marker_inherited $marker]} {
+        puts "eco: marker of the start, between nets that the round did not take up:[string map [list \n { }] $marker]"
+        incr inherited
+      } else {
+        incr violations
+      }
+    }
   }
-  puts "eco: routing pass $pass left $violations violations"
+  puts "eco: routing pass $pass left $violations violations, and $inherited of the start's own"
   return $violations
 }
 
@@ -284,6 +309,7 @@ if {$violations != 0} {
     }
   }
   puts "eco: wires of all $count routed nets taken up"
+  set eco_all_taken 1
   set violations [eco_route 2 {*}$route_args]
 }
 if {$violations != 0} {
