@@ -58,6 +58,9 @@ top-closure-2d   f3091f0  sign-off        -30.5   -478      +0.7   n/a          
 top-closure-3a   1e64d9a  sign-off        -83.1   -1,856    +10.0  n/a             0    4,398  top-closure-3.rst, round 2, every group
 top-closure-3b   daa5ae2  sign-off        +4.4    0         +10.0  n/a             0    4,401  top-closure-3.rst, round 3, every group
 top-closure-3c   da2b9e4  sign-off        -16.1   -16.1     +5.9   n/a             0    n/r    top-closure-3.rst, round 3 tried with a wide rule; not kept
+top-eco-1        d3a8868  final (ECO)     -0.9    -2.3      n/r    n/a             6    n/r    top-eco-1.rst, 1.0 GHz on round 3, estimate; routing stopped
+top-closure-4a   d3a8868  final (ECO)     n/r     n/r       n/r    n/a             4    n/r    top-closure-4.rst, round 4; routing stopped
+top-closure-4    bee489d  sign-off        +3.8    0         +10.0  n/a             0    n/r    top-closure-4.rst, round 4; timing, clocks, LVS
 ===============  =======  ==============  ======  ========  =====  ==============  ===  =====  ==================================
 
 n/a: the stage does not have the figure. n/r: not recorded by that run.
@@ -101,6 +104,13 @@ made from uncommitted work whose scripts equal those of daa5ae2, and
 top-closure-3c from the scripts of da2b9e4; -3c ran sign-off's timing
 and layout groups and was stopped in DRC when it was not kept. TNS is
 sign-off's total over the failing endpoints.
+
+top-eco-1 gives the round's own setup estimate at 1.0 GHz after repair,
+on sign-off's extraction, and top-eco-1 and top-closure-4a the router's
+count when the round stopped at its gate; neither wrote a database.
+top-closure-4 gives sign-off's figures from its timing, electrical,
+clocks, LVS and levels groups; its DRC column is the router's count of
+markers on nets that the round took up.
 
 signoff.csv holds the main figures of the last recorded sign-off run of
 each level; ``signoff run ... --record`` writes it.

@@ -26,29 +26,30 @@ instance and the ECO revision of the slice also ends `SIGNOFF PASS`
 (runs/slice-eco-1.rst).
 
 The top (716.04 x 213.57 um, 3.35:1, within the 153,000 um2 ceiling)
-is routed and has been through the whole of sign-off, but is not signed
-off. Its layout is round 3 of the closing rounds on top-route-3
-(top-closure-3, made with the scripts of commit daa5ae2). Sign-off meets setup at every
-corner (+4.4 ps at SS) and hold at every corner (+10.0 ps at FF), and
-passes the port registers' clock check, LVS, routing, the levels check,
-the outline goals, the bench on RTL and netlist, equivalence, coverage
-and mutants, and DRC. The project's checks pass on it: flat timing
-(setup +9.1 ps at SS, hold +6.3 ps at FF), the flat clock tree (skew
-77.7 ps at SS and 87.2 ps at FF), the scan shift through all 40 chains (10,918 flops), SLVT and
-channels. Round 2 had left 32 tile-update counter endpoints at -83.1 ps
-on one net across slice 2 that its slew repair had given a BUFx2 from
-estimated parasitics. Round 3 gives each net across the slice row the
-strongest buffer as driver and keeps those nets from later repairs
-(flow/scripts/crossings.tcl). Still open at the top:
+is routed but not signed off. Its layout is round 4 of the closing
+rounds on top-route-3 (top-closure-4, made with the scripts of commit
+bee489d), which mends the
+last slew misses of round 3 (top-closure-3) and changes 4 instances.
+Sign-off's timing, electrical, clocks, LVS, DRC, routing and levels
+groups pass on it, in three runs of some groups each: setup +3.8 ps at func/SS, +130.6 at TT, +193.0 at FF, hold +10.0 ps
+at FF, and no pin over the slew limit (worst 0.317 ns at SS against
+0.32). The flat timing check passes on it (setup +9.5 ps at SS). The
+function groups, the IR check and the record check were not run on
+round 4; on round 3 the function groups passed and the IR items were
+open. Round 3 had given each net across the
+slice row the strongest buffer as driver (flow/scripts/crossings.tcl);
+round 4 sizes drivers up on sign-off's extraction, buffers what sizing
+cannot mend from estimates, and routes the two crossing nets at twice
+the width and spacing (flow/scripts/slews.tcl). Still open at the top:
 
-- slew on 4 pins at SS and 9 at FF, worst 0.402 ns against 0.32 ns;
 - the top's own share of static IR drop on VSS (6.39 mV against
-  6.3 mV);
+  6.3 mV on round 3);
 - sign-off's own IR item, which reads about 19 mV at each slice's own
   node because it feeds a hardened block's current in at the middle of
   each supply pin (listed as a fault of the check, `tool:`);
 - the record check, since runs/signoff.csv still holds top-route-1's
-  figures.
+  figures;
+- the 1.0 GHz revision of the top (no round has been routed).
 
 The flat timing check had dropped the slices' coupling capacitance on
 their port nets, which made one slice output read 27 ps early. It now
@@ -67,24 +68,24 @@ global routes are the flow's estimates.
 | Target | Specified | Measured | Run | State |
 |---|---|---|---|---|
 | core clock, slice | 960 MHz, slack >= 0 | setup +137.8 ps at func/SS; hold +17.3 ps at FF | slice-closure-1 | met (SIGNOFF PASS) |
-| core clock, top | 960 MHz, slack >= 0 | setup +4.4 ps at func/SS, +130.6 at TT, +184.7 at FF; hold +10.0 ps at FF; flat timing +9.1 ps setup at SS, +6.3 ps hold at FF (scripts/flat_timing.tcl) | top-closure-3 (round 3) | met; slew open (signoff/pending) |
+| core clock, top | 960 MHz, slack >= 0 | setup +3.8 ps at func/SS, +130.6 at TT, +193.0 at FF; hold +10.0 ps at FF; slew at most 0.317 ns (limit 0.32) at every corner; flat timing +9.5 ps setup at SS, +6.1 ps hold at FF (scripts/flat_timing.tcl) | top-closure-4 (round 4) | met in sign-off's timing, electrical, clocks, LVS and DRC groups |
 | ECO revision, slice | 1.0 GHz, at most 4% of instances a round | setup +97.5 ps at func/SS, hold +17.2 ps at FF; 0 instances changed | slice-eco-1 | met (SIGNOFF PASS) |
-| ECO revision, top | 1.0 GHz | -66.2 ps on 375 endpoints at SS at the start of the first round on round 3 (sign-off's extraction); the round repaired in its own estimate to -0.9 ps with 595 instances (1.76%) and then stopped at the project's change check, on one inverter that repair had swapped for a clock inverter (INVx8 to CKINVDCx10) | top-closure-3 | open |
+| ECO revision, top | 1.0 GHz | a round on round 3 read -66.2 ps on 375 endpoints at SS at its start (sign-off's extraction) and repaired to -0.9 ps in its own estimate with 596 instances (1.76%); its routing stopped at the project's gate on markers of the start database, and it wrote no database | top-eco-1 | open |
 | boxes decided at the coarse levels | >= 1.0 per cycle | 1.000 | bench workload, slice-closure-1 sign-off | met in the bench |
 | block queries per slice | >= 1.0 per cycle | 1.000 (0.980 with updates) | bench workload, slice-closure-1 sign-off | met in the bench |
 | new-block update interval | <= 16 cycles | 16 | bench workload, slice-closure-1 sign-off | met in the bench |
 | update to the coarse levels | <= 15 cycles from the slice port | 14 (level 4 written in cycle 13) | combiner message model, make model (bound 14 passes, 13 fails) | met in the model |
-| insertion delay | <= 595 ps, flat | 552.0 ps at SS, 385.1 ps at FF, func and shift modes (scripts/clock_tree.tcl) | top-closure-3 (round 3) | met |
-| skew | <= 100 ps, flat | 77.7 ps at SS, 87.2 ps at FF, func and shift modes | top-closure-3 (round 3) | met |
-| port registers near the clock mean | sign-off's clocks check | pass at both levels | slice-closure-1, top-closure-3 | met |
-| SLVT share | <= 28% of cells | slice 17.7% of 21,140, top 23.6% of 33,777, 19.4% over the hierarchy (scripts/slvt_share.tcl) | slice-closure-1, top-closure-3 | met |
+| insertion delay | <= 595 ps, flat | 552.0 ps at SS, 385.1 ps at FF, func and shift modes (scripts/clock_tree.tcl) | top-closure-4 (round 4) | met |
+| skew | <= 100 ps, flat | 77.7 ps at SS, 87.3 ps at FF, func and shift modes | top-closure-4 (round 4) | met |
+| port registers near the clock mean | sign-off's clocks check | pass at both levels | slice-closure-1, top-closure-4 | met |
+| SLVT share | <= 28% of cells | slice 17.7% of 21,140, top 23.6% of 33,780, 19.4% over the hierarchy (scripts/slvt_share.tcl) | slice-closure-1, top-closure-4 | met |
 | slice starting utilization | 52% (standard cells, taps and macros over the core) | 51.9% at the floorplan (scripts/utilization.tcl) | slice-closure-1 | met |
 | slice die area | <= 28,600 um2 | 28,343.5 um2 (155.52 x 182.25 um) | slice-closure-1 | met |
-| top die area and ratio | <= 153,000 um2, 2.7 to 3.4 | 152,925 um2, 3.35 (716.04 x 213.57 um) | top-closure-3 | met (sign-off's goals) |
-| channels between slices | <= 12 um | 8.208 um (scripts/channel_width.tcl) | top-closure-3 | met |
-| routing layers | slice M1-M6, top M1-M7 | both routed without a violation within their layers (sign-off's routing check) | slice-closure-1, top-closure-3 | met |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels | slice-closure-1, top-closure-3 | met |
-| scan | every flop on a chain | shift simulated through each chain of the final netlists: slice 8 chains, top 40 chains with 10,918 flops | slice-route-5, top-closure-3 | met |
+| top die area and ratio | <= 153,000 um2, 2.7 to 3.4 | 152,925 um2, 3.35 (716.04 x 213.57 um) | top-closure-3 (round 4 keeps the outline) | met (sign-off's goals) |
+| channels between slices | <= 12 um | 8.208 um (scripts/channel_width.tcl) | top-closure-4 | met |
+| routing layers | slice M1-M6, top M1-M7 | both routed without a violation within their layers (sign-off's routing check) | slice-closure-1, top-closure-4 | met |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels | slice-closure-1, top-closure-4 | met |
+| scan | every flop on a chain | shift simulated through each chain of the final netlists: slice 8 chains, top 40 chains with 10,918 flops | slice-route-5, top-closure-4 | met |
 | static IR drop | <= 3% per rail (2.0% slice, 1.0% top) | slice 0.71% (sign-off, feed points every 5.4 um); top's own cells 6.28 mV on VDD and 6.39 mV on VSS against 6.3 mV (scripts/ir_sum.py), sum 1.78% and 1.71%; sign-off's check reads 2.75% at slice 2's own node, a fault of the check (signoff/pending, tool:) | slice-closure-1, top-closure-3 | open at the top by 0.09 mV on VSS |
 | coverage | 90% of lines and branches | sign-off's coverage check passes | slice-closure-1 | met |
 | mutants | 85% of 30, 70% of 20 in control | sign-off's mutants check passes | slice-closure-1 | met |
@@ -115,18 +116,11 @@ has its own sign-off configurations (signoff/*_eco.toml) with a frozen
 table and a goal on each round's changed share, and the slice's
 hand-off views of both revisions are committed in views/, where
 sign-off's rebuilt check compares them with each new build; so are the
-top's base-revision SDC views (from top-closure-3), with a `[[rebuilt]]`
+top's base-revision SDC views (from top-closure-4), with a `[[rebuilt]]`
 entry of their own that passed (`signoff run --only rebuilt`).
 
 Open, each listed in signoff/pending with its figure:
 
-- Slew at the top: 4 pins over 0.32 ns at SS and 9 at FF, worst
-  0.402 ns (top-closure-3). Two are the far ends of the two nets across
-  slice 2, whose wire sets the slew even with a BUFx16f driver; the
-  others are behind BUFx2 repeaters that the rounds' slew repair put on
-  long wires from estimated parasitics. A wider routing rule on the
-  crossing nets with the strongest driver on every net over the limit
-  was tried and left more misses (top-closure-3c).
 - The top's IR share: its own cells reach 6.39 mV on VSS against 6.3 mV
   (1.0% of 0.63 V) at strip cells under slice 2's centre (top-closure-3,
   as in top-closure-2); the sum of the levels, 1.78%, is within 3%.
@@ -136,22 +130,25 @@ Open, each listed in signoff/pending with its figure:
 - Sign-off's record check at the top compares with top-route-1's
   figures in runs/signoff.csv, which a `--record` run rewrites once the
   top passes.
-- The top's 1.0 GHz revision: its first round on round 3 read -66.2 ps
-  on 375 endpoints at its start and repaired to -0.9 ps in its own
-  estimate with 1.76% of the instances, then stopped at the project's
-  change check (scripts/eco_changes.tcl), which counts a swap from
-  INVx8 to CKINVDCx10 as a change of function. Its sign-off, the
-  top's 1.0 GHz hand-off views and release 1.0 have not been made.
+- The top's 1.0 GHz revision. A round on round 3 (runs/top-eco-1.rst)
+  repaired -66.2 ps on 375 endpoints to -0.9 ps in its own estimate
+  with 1.76% of the instances, and its routing then stopped at the
+  project's gate on router markers that round 3's database already had.
+  The gate now counts only markers on the nets that a round took up.
+  The round must now start from round 4, the base revision's final
+  layout. Its sign-off, the top's 1.0 GHz hand-off views and release 1.0
+  have not been made.
 - `make signoff` as a whole has not been run from a clean checkout; its
   slice part (`make slice-closure`) has, and runs/signoff.csv holds the
   slice's figures of slice-closure-1 and slice-eco-1 and the top's of
-  top-route-1 (the earlier outline). Round 3 of the top was run with the
-  target's own command rather than through make. The stamps of the
-  slice's closing round and of the top's rounds 1 and 2 name
-  flow/scripts/eco.tcl, which gained round 3's `crossings` branch, so
+  top-route-1 (the earlier outline). Rounds 3 and 4 of the top were run
+  with the target's own command rather than through make, and have no
+  stamps. The stamps of the slice's closing round and of the top's
+  rounds 1 and 2 name flow/scripts/eco.tcl, which has changed since, so
   `make top-closure` would first run the slice's closing round and the
-  top's rounds 1 and 2 again. None of them takes the new branch, so
-  they are expected to give the same databases; that has not been run.
+  top's rounds 1 to 3 again. None of them takes the new branches, and
+  the routing gate's change can only let a pass end sooner, so they are
+  expected to give the same databases; that has not been run.
 
 Known weaknesses, not yet mended:
 
@@ -169,8 +166,16 @@ Known weaknesses, not yet mended:
   falls back to wire-load models), and a buffer that it puts over a
   slice is legalised up to 92 um away, so a round cannot buffer a wire
   that crosses a slice (top-closure-2). Round 3 therefore keeps the
-  nets across the slice row from repair; the repeaters that slew repair
-  adds elsewhere are still sized from estimates (top-closure-3).
+  nets across the slice row from repair, and round 4's slew step sizes
+  drivers on sign-off's extraction and buffers the rest on placement
+  estimates with a 20% margin (top-closure-4). A repeater that a timing
+  round adds is still sized without its wire until that step runs.
+- The router reports markers on the top's routed database with no net
+  taken up (37 at the first iteration on round 3), where sign-off's DRC
+  passes; four of them, clock-tree wires against VDD rails in the strip,
+  no reroute clears. The routing gate of a round lets such markers
+  stand when no net of the round is among their sources
+  (runs/top-closure-4.rst).
 - The hand-off SDC of the top is written in an OpenROAD session that
   reads the flow's SPEF, whose divider is '/'. Five nets of the AXI
   clock's delay buffers have '/' in their names there and get no
