@@ -100,7 +100,7 @@ top_round_removal_3 = 0
 top_round_removal_4 = 0
 top_round_args = root=$(HIZ_ROOT) config=$(HIZ_ROOT)/flow/hiz_top/config.mk \
   variables='SDC_FILE PRE_GLOBAL_ROUTE_TCL HIZ_BLOCK_VIEW' \
-  inputs='$(addprefix $(HIZ_ROOT)/flow/scripts/,eco.tcl clock_rebalance.tcl strays.tcl crossings.tcl slews.tcl) $(HIZ_ROOT)/scripts/eco_changes.tcl' \
+  inputs='$(addprefix $(HIZ_ROOT)/flow/scripts/,eco.tcl clock_rebalance.tcl strays.tcl crossings.tcl slews.tcl wide.tcl) $(HIZ_ROOT)/scripts/eco_changes.tcl' \
   $(hiz_settings) setting=ECO_LIMIT=$(TOP_CLOSURE_LIMIT) setting=ECO_ROUTE=$(top_round_route_$(1)) \
   setting=ECO_REMOVE_BUFFERS=$(top_round_removal_$(1)) slice='$(hiz_slice_files)' \
   label='hiz_top closing round $(1)' stamp=$(call hiz_top_round,$(1))/6_final.stamp \

@@ -35,6 +35,24 @@ set_wire_rc -clock -layer $::env(HIZ_CLOCK_LAYER)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# routing rule of twice the width and spacing on M4 to M7, for long nets that a round gives less resistance
+proc hiz_wide_rule {} {
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule hiz_crossing] eq "NULL"} {
+    set tech [ord::get_db_tech]
+    set units [$tech getDbUnitsPerMicron]
+    set widths {}
+    set spacings {}
+    foreach layer {M4 M5 M6 M7} {
+      set shape [$tech findLayer $layer]
+      lappend widths $layer [expr {2.0 * [$shape getWidth] / $units}]
+      lappend spacings $layer [expr {2.0 * [$shape getSpacing] / $units}]
+    }
+    create_ndr -name hiz_crossing -width $widths -spacing $spacings
+  }
+  return hiz_crossing
+}
+
 proc eco_figures {label} {
   foreach corner {slow fast} {
     puts [format "eco %-10s %-4s setup %8.1f ps  tns %9.1f ps    hold %7.1f ps  tns %8.1f ps" $label $corner \
@@ -62,6 +80,12 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# the start's global routes are its guides, which the router loads only when asked whether it has routes. Unless a
+# repair that changes the netlist asks first, repair_timing reads an empty route for a routed net that it buffers
+# and stops (RSZ-0074 on u_axi_regs/_008_ at the top's 1.0 GHz round from round 4, runs/top-eco-2.rst)
+if {![grt::have_routes]} {
+  utl::error FLW 947 "eco: $start_database holds no global-route guides"
+}
 
 # repairs by resizing, Vt swap and buffering only
 set ::env(SKIP_PIN_SWAP) 1
@@ -88,6 +112,9 @@ foreach repair $repairs {
     slews {
       source $::env(HIZ_ROOT)/flow/scripts/slews.tcl
     }
+    wide {
+      source $::env(HIZ_ROOT)/flow/scripts/wide.tcl
+    }
     design {
       # slew and capacitance hold in shift mode too, so the scan controls' trees are repaired with them free
       unset_case_analysis [get_ports {scan_en test_mode}]
@@ -101,7 +128,7 @@ foreach repair $repairs {
       repair_timing_helper -hold -max_buffer_percent $limit
     }
     default {
-      utl::error FLW 941 "eco: no repair named $repair (clock, strays, crossings, slews, design, setup, hold)"
+      utl::error FLW 941 "eco: no repair named $repair (clock, strays, crossings, slews, wide, design, setup, hold)"
     }
   }
 }

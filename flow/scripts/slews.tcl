@@ -107,24 +107,10 @@ dict for {pin pin_limit} [hiz_slew_violators] {
 puts "slews: [expr {[dict size $targets] + [llength $crossing]}] nets over the slew limit in sign-off's extraction, [llength $crossing] of them across the slice row"
 
 # twice the width and spacing on M4 to M7 for the crossing nets over the limit
-if {[llength $crossing]} {
-  set tech [ord::get_db_tech]
-  set units [$tech getDbUnitsPerMicron]
-  set widths {}
-  set spacings {}
-  foreach layer {M4 M5 M6 M7} {
-    set shape [$tech findLayer $layer]
-    lappend widths $layer [expr {2.0 * [$shape getWidth] / $units}]
-    lappend spacings $layer [expr {2.0 * [$shape getSpacing] / $units}]
-  }
-  if {[$block findNonDefaultRule hiz_crossing] eq "NULL"} {
-    create_ndr -name hiz_crossing -width $widths -spacing $spacings
-  }
-  foreach net $crossing {
-    assign_ndr -ndr hiz_crossing -net [$net getName]
-    lappend ::hiz_reroute_nets $net
-    puts "slews: [$net getName] routed at twice the width and spacing"
-  }
+foreach net $crossing {
+  assign_ndr -ndr [hiz_wide_rule] -net [$net getName]
+  lappend ::hiz_reroute_nets $net
+  puts "slews: [$net getName] routed at twice the width and spacing"
 }
 
 # drivers sized up on sign-off's extraction: the smallest size of the same function and threshold voltage that
