@@ -52,8 +52,9 @@ power-sources:
 # sign-off: both levels to GDS from a clean build, then every check; each step runs even when an earlier one fails
 SIGNOFF_CHECKS := signoff-slice signoff-top handoff-spef scan-shift-slice scan-shift-top scan-shift-bad reset-xcheck checks checks-bad
 
+# a clean checkout starts with an empty build folder; a run that stops resumes at the first stage whose content
+# stamp is missing or no longer matches its inputs (make clean empties the folder)
 signoff-layout:
-	rm -rf build/hiz_slice build/hiz_top build/signoff build/handoff
 	$(MAKE) slice-closure
 	$(MAKE) slice-views
 	$(MAKE) top-closure
