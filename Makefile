@@ -81,7 +81,7 @@ ECO_SIGNOFF_CHECKS := signoff-slice-eco signoff-top-eco eco-count-slice eco-coun
 signoff-eco-layout:
 	$(MAKE) slice-eco ECO_VARIANT=eco1 ECO_PERIOD=1000 ECO_REPAIRS=setup
 	$(MAKE) slice-eco-views ECO_VARIANT=eco1
-	$(MAKE) top-eco ECO_VARIANT=eco1 ECO_SLICE_VARIANT=eco1 ECO_PERIOD=1000 ECO_REPAIRS='crossings design setup wide hold slews'
+	$(MAKE) top-eco ECO_VARIANT=eco1 ECO_SLICE_VARIANT=eco1 ECO_PERIOD=1000 ECO_REPAIRS='crossings design setup repeaters setup hold slews'
 	$(MAKE) handoff-slice handoff-top HANDOFF_REVISION=eco ECO_VARIANT=eco1
 
 signoff-slice-eco:

@@ -35,7 +35,7 @@ eco_round = $(call hiz_run,$(1),$(HIZ_ROOT)/flow/scripts/eco.tcl,eco) FLOW_VARIA
   cp $(call hiz_variant,$(1),$(ECO_VARIANT))/6_1_fill.sdc $(call hiz_variant,$(1),$(ECO_VARIANT))/6_final.sdc && \
   $(call hiz_orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) $(2) $(eco_clock) do-6_report do-gds
 
-.PHONY: slice-closure top-closure1 top-closure2 top-closure3 top-closure slice-eco slice-eco-views top-eco eco-count eco-count-bad
+.PHONY: slice-closure top-closure1 top-closure2 top-closure3 top-closure4 top-closure slice-eco slice-eco-views top-eco eco-count eco-count-bad
 
 # the base revision's closing round: sign-off's extraction of the routed slice, then a round on it for the
 # last hold misses, which only the routed clock wires show (runs/slice-closure-1.rst)
@@ -68,39 +68,46 @@ slice-eco:
 # of the nets across the slice row the strongest buffers, repairs what is left, adds no removal, and reroutes only
 # the changed nets (runs/top-closure-3.rst). Its slew repair again saw no wire on the nets that it made, so a fourth
 # round mends the last slew misses alone, sized on sign-off's extraction or buffered from estimates
-# (runs/top-closure-4.rst)
+# (runs/top-closure-4.rst). That round gave two crossing nets twice the minimum width on M4 to M7, which the kit's
+# width table does not allow, so a fifth round routes them again at the allowed widths (runs/top-closure-5.rst)
 TOP_CLOSURE_LIMIT ?= 8
 # a delay buffer beside its driver on the routed top, at the slow corner
 export HIZ_PAD_STAGE_ROUTED = 20
 # sign-off's extraction of the layout that round N starts from
 top_round_signoff = $(HIZ_BUILD)/signoff/hiz_top.round$(1)
-hiz_top_round = $(call hiz_variant,hiz_top,$(if $(filter 4,$(1)),$(HIZ_TOP_LAYOUT),$(top_round_variant_$(1))))
+hiz_top_round = $(call hiz_variant,hiz_top,$(if $(filter 5,$(1)),$(HIZ_TOP_LAYOUT),$(top_round_variant_$(1))))
 top_round_variant_1 = closure1
 top_round_variant_2 = closure
 top_round_variant_3 = closure3
+top_round_variant_4 = closure4
 top_round_from_1 = base
 top_round_from_2 = closure1
 top_round_from_3 = closure
 top_round_from_4 = closure3
+top_round_from_5 = closure4
 top_round_previous_1 = $(call hiz_stamp,hiz_top,final)
 top_round_previous_2 = $(call hiz_top_round,1)/6_final.stamp
 top_round_previous_3 = $(call hiz_top_round,2)/6_final.stamp
 top_round_previous_4 = $(call hiz_top_round,3)/6_final.stamp
+top_round_previous_5 = $(call hiz_top_round,4)/6_final.stamp
 top_round_repairs_1 = clock strays design setup hold
 top_round_repairs_2 = design setup hold
 top_round_repairs_3 = crossings design setup hold
 top_round_repairs_4 = crossings slews
+top_round_repairs_5 = rules
 top_round_route_1 = all
 top_round_route_2 = all
 top_round_route_3 = touched
 top_round_route_4 = touched
+top_round_route_5 = touched
 top_round_removal_1 = 1
 top_round_removal_2 = 1
 top_round_removal_3 = 0
 top_round_removal_4 = 0
+top_round_removal_5 = 0
 top_round_args = root=$(HIZ_ROOT) config=$(HIZ_ROOT)/flow/hiz_top/config.mk \
   variables='SDC_FILE PRE_GLOBAL_ROUTE_TCL HIZ_BLOCK_VIEW' \
-  inputs='$(addprefix $(HIZ_ROOT)/flow/scripts/,eco.tcl clock_rebalance.tcl strays.tcl crossings.tcl slews.tcl wide.tcl) $(HIZ_ROOT)/scripts/eco_changes.tcl' \
+  inputs='$(addprefix $(HIZ_ROOT)/flow/scripts/,eco.tcl clock_rebalance.tcl strays.tcl crossings.tcl slews.tcl repeaters.tcl) $(HIZ_ROOT)/scripts/eco_changes.tcl' \
   $(hiz_settings) setting=ECO_LIMIT=$(TOP_CLOSURE_LIMIT) setting=ECO_ROUTE=$(top_round_route_$(1)) \
   setting=ECO_REMOVE_BUFFERS=$(top_round_removal_$(1)) slice='$(hiz_slice_files)' \
   label='hiz_top closing round $(1)' stamp=$(call hiz_top_round,$(1))/6_final.stamp \
@@ -126,8 +133,11 @@ top-closure2: top-closure1
 top-closure3: top-closure2
 	$(call top_round,3)
 
-top-closure: top-closure3
+top-closure4: top-closure3
 	$(call top_round,4)
+
+top-closure: top-closure4
+	$(call top_round,5)
 
 # slice abstract of a round, for the top's round
 slice-eco-views:

@@ -22,7 +22,7 @@ HANDOFF_LEVELS ?= hiz_slice hiz_top
 
 # the run records whose layouts the views come from, for the manifest
 HANDOFF_RUN_hiz_slice ?= slice-closure-1
-HANDOFF_RUN_hiz_top ?= top-closure-4
+HANDOFF_RUN_hiz_top ?= top-closure-5
 
 handoff_variant = $(call hiz_variant,$(1),$(handoff_variant_$(HANDOFF_REVISION)_$(1)))
 handoff_signoff = $(call handoff_signoff_$(HANDOFF_REVISION),$(1))

@@ -3,7 +3,7 @@ SCAN_BUILD := $(SCAN_ROOT)/build/scan_shift
 SCAN_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 SCAN_THREADS ?= 4
 
-SCAN_VARIANT ?= closure4
+SCAN_VARIANT ?= closure5
 SCAN_SLICE_VARIANT ?= closure
 SCAN_SLICE_NETLIST ?= $(SCAN_ROOT)/build/hiz_slice/results/asap7/hiz_slice/$(SCAN_SLICE_VARIANT)/6_final.v
 SCAN_SLICE_CHAINS ?= $(SCAN_ROOT)/build/hiz_slice/results/asap7/hiz_slice/base/scan_chains.txt

@@ -4,7 +4,7 @@ patience = 4
 
 # the layout signed off is the closing rounds'; the routed flow result is read as variant "base"
 [vars]
-layout = "closure4"
+layout = "closure5"
 
 [files]
 synth = "build/hiz_top/results/asap7/hiz_top/base/1_2_yosys.v"

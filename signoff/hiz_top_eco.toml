@@ -13,7 +13,7 @@ gds = "build/hiz_top/results/asap7/hiz_top/$round/6_final.gds"
 
 # a round may resize, swap threshold voltage and add buffers only
 [frozen]
-start = "build/hiz_top/results/asap7/hiz_top/closure4/6_final.odb"
+start = "build/hiz_top/results/asap7/hiz_top/closure5/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
 
 [[macro]]

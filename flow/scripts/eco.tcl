@@ -35,22 +35,51 @@ set_wire_rc -clock -layer $::env(HIZ_CLOCK_LAYER)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# routing rule of twice the width and spacing on M4 to M7, for long nets that a round gives less resistance
-proc hiz_wide_rule {} {
+# routing rule of the crossing nets over the slew limit: on M4 to M7 five times the minimum width, the next width
+# that the kit's width table allows (0.12 um on M4 and M5, 0.16 on M6 and M7), and twice the spacing. Round 4 gave
+# twice the minimum, which the table does not allow and the deck's M4.W.3 and M5.W.3 forbid, on u_counters/net13892
+# (runs/top-closure-5.rst); a rule found in the database is brought to the allowed widths.
+proc hiz_crossing_rule {} {
   set block [ord::get_db_block]
-  if {[$block findNonDefaultRule hiz_crossing] eq "NULL"} {
-    set tech [ord::get_db_tech]
-    set units [$tech getDbUnitsPerMicron]
+  set tech [ord::get_db_tech]
+  set units [$tech getDbUnitsPerMicron]
+  set rule [$block findNonDefaultRule hiz_crossing]
+  if {$rule eq "NULL"} {
     set widths {}
     set spacings {}
     foreach layer {M4 M5 M6 M7} {
       set shape [$tech findLayer $layer]
-      lappend widths $layer [expr {2.0 * [$shape getWidth] / $units}]
+      lappend widths $layer [expr {5.0 * [$shape getWidth] / $units}]
       lappend spacings $layer [expr {2.0 * [$shape getSpacing] / $units}]
     }
     create_ndr -name hiz_crossing -width $widths -spacing $spacings
+  } else {
+    foreach layer {M4 M5 M6 M7} {
+      set shape [$tech findLayer $layer]
+      set layer_rule [$rule getLayerRule $shape]
+      if {$layer_rule eq "NULL"} {
+        utl::error FLW 948 "eco: the rule hiz_crossing has no width on $layer"
+      }
+      $layer_rule setWidth [expr {5 * [$shape getWidth]}]
+    }
   }
   return hiz_crossing
+}
+
+# a buffer of the given cell at (x, y) in dbu, driven by net, that takes over the given load pins
+proc eco_insert_buffer {net loads cell name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set output [odb::dbNet_create $block "net_$name"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 proc eco_figures {label} {
@@ -112,8 +141,21 @@ foreach repair $repairs {
     slews {
       source $::env(HIZ_ROOT)/flow/scripts/slews.tcl
     }
-    wide {
-      source $::env(HIZ_ROOT)/flow/scripts/wide.tcl
+    rules {
+      # nets on the crossing rule are routed again at its allowed widths
+      set rule [$block findNonDefaultRule hiz_crossing]
+      if {$rule ne "NULL"} {
+        hiz_crossing_rule
+        foreach net [$block getNets] {
+          if {[$net getNonDefaultRule] eq $rule} {
+            lappend ::hiz_reroute_nets $net
+            puts "eco: [$net getName] routed again at the allowed widths of the rule hiz_crossing"
+          }
+        }
+      }
+    }
+    repeaters {
+      source $::env(HIZ_ROOT)/flow/scripts/repeaters.tcl
     }
     design {
       # slew and capacitance hold in shift mode too, so the scan controls' trees are repaired with them free
@@ -128,7 +170,7 @@ foreach repair $repairs {
       repair_timing_helper -hold -max_buffer_percent $limit
     }
     default {
-      utl::error FLW 941 "eco: no repair named $repair (clock, strays, crossings, slews, wide, design, setup, hold)"
+      utl::error FLW 941 "eco: no repair named $repair (clock, strays, crossings, slews, rules, repeaters, design, setup, hold)"
     }
   }
 }

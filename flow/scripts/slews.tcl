@@ -4,8 +4,8 @@
 # estimates of the other misses read them under the limit (runs/top-closure-4.rst). So a driver is first sized up
 # on sign-off's extraction, whose wire stays valid while the cell keeps its place. A net that no size mends is
 # repaired from placement estimates of every net, with a margin, with all other nets kept, so that nothing that
-# sign-off passed is buffered again; a net that this leaves as it was gets a buffer for its far loads. Nets across the slice row are kept by the crossings step and get twice the width and spacing on
-# M4 to M7 instead, since a buffer on them would stand over a slice.
+# sign-off passed is buffered again; a net that this leaves as it was gets a buffer for its far loads. Nets across the slice row are kept by the crossings step and get the wide routing rule on
+# M4 to M7 instead (hiz_crossing_rule in eco.tcl), since a buffer on them would stand over a slice.
 set block [ord::get_db_block]
 set margin 20
 set sizing_margin 0.95
@@ -106,11 +106,11 @@ dict for {pin pin_limit} [hiz_slew_violators] {
 }
 puts "slews: [expr {[dict size $targets] + [llength $crossing]}] nets over the slew limit in sign-off's extraction, [llength $crossing] of them across the slice row"
 
-# twice the width and spacing on M4 to M7 for the crossing nets over the limit
+# the crossing nets over the limit get the crossing rule, wider on M4 to M7
 foreach net $crossing {
-  assign_ndr -ndr [hiz_wide_rule] -net [$net getName]
+  assign_ndr -ndr [hiz_crossing_rule] -net [$net getName]
   lappend ::hiz_reroute_nets $net
-  puts "slews: [$net getName] routed at twice the width and spacing"
+  puts "slews: [$net getName] routed on the wide rule hiz_crossing"
 }
 
 # drivers sized up on sign-off's extraction: the smallest size of the same function and threshold voltage that
@@ -249,17 +249,8 @@ dict for {name pins} $unmended {
     set y_sum [expr {$y_sum + [lindex $load 3]}]
   }
   set cell BUFx16f_ASAP7_75t_[lindex [eco_cell_kind [[[$driver getInst] getMaster] getName]] 2]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "slew_split_[incr split]"]
-  set output [odb::dbNet_create $block "net_slew_split_$split"]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  foreach load $far {
-    set iterm [lindex $load 1]
-    $iterm disconnect
-    $iterm connect $output
-  }
-  $buffer setLocation [expr {round($x_sum / [llength $far])}] [expr {round($y_sum / [llength $far])}]
-  $buffer setPlacementStatus PLACED
+  set buffer [eco_insert_buffer $net [lmap load $far {lindex $load 1}] $cell "slew_split_[incr split]" \
+    [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]]
   puts [format "slews: %s gets a %s (%s) for %d of its %d loads" $name $cell [$buffer getName] [llength $far] [llength $loads]]
 }
 
