@@ -214,6 +214,8 @@ slow corner and 297.8 to 385.1 ps after it at the fast corner, in both
 modes, a skew of 77.7 ps and 87.2 ps. The AXI
 registers, and so the launch of the ``s_axi_*`` outputs, are clocked
 298 to 302 ps after ``clk`` at the fast corner and 514 to 518 ps at the
-slow corner. Round 4 (runs/top-closure-4.rst), the base revision's final
-layout, changes no clock cell, and the flat clock check reads the same
-insertion delay on it, with 87.3 ps of skew at the fast corner.
+slow corner. Round 4 (runs/top-closure-4.rst) changes no clock cell, and
+the flat clock check reads the same insertion delay on it, with 87.3 ps
+of skew at the fast corner. Round 5 (runs/top-closure-5.rst), the base
+revision's final layout, routes two signal nets again and changes no
+instance; sign-off's clocks check passes on it.

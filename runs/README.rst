@@ -61,6 +61,10 @@ top-closure-3c   da2b9e4  sign-off        -16.1   -16.1     +5.9   n/a          
 top-eco-1        d3a8868  final (ECO)     -0.9    -2.3      n/r    n/a             6    n/r    top-eco-1.rst, 1.0 GHz on round 3, estimate; routing stopped
 top-closure-4a   d3a8868  final (ECO)     n/r     n/r       n/r    n/a             4    n/r    top-closure-4.rst, round 4; routing stopped
 top-closure-4    bee489d  sign-off        +3.8    0         +10.0  n/a             0    n/r    top-closure-4.rst, round 4; timing, clocks, LVS
+top-eco-2a       d3a8868  final (ECO)     n/r     n/r       n/r    n/a             n/a  n/r    top-eco-2.rst, 1.0 GHz on round 4; stopped, RSZ-0074
+top-eco-2b       378fc43  final (ECO)     -16.6   -105.6    n/r    n/a             39   n/r    top-eco-2.rst, wide rule; stopped (Rect Only)
+top-closure-5    80a2176  sign-off        +4.5    0         +10.0  n/a             0    n/r    top-closure-5.rst, round 5; full run with record
+top-eco-2        80a2176  sign-off        -1.7    -1.8      +10.0  n/a             0    n/r    top-eco-2.rst, 1.0 GHz on round 5; 2.26%
 ===============  =======  ==============  ======  ========  =====  ==============  ===  =====  ==================================
 
 n/a: the stage does not have the figure. n/r: not recorded by that run.
@@ -111,6 +115,14 @@ count when the round stopped at its gate; neither wrote a database.
 top-closure-4 gives sign-off's figures from its timing, electrical,
 clocks, LVS and levels groups; its DRC column is the router's count of
 markers on nets that the round took up.
+
+top-eco-2a and -2b give the round's own estimate after setup repair and
+the router's count when they were stopped; neither wrote a database.
+top-closure-5 gives the figures of a full sign-off run (every group;
+the IR items open as a fault of the check), and top-eco-2 sign-off's
+timing, electrical, clocks and frozen groups on the 1.0 GHz round; the
+DRC column of both is the router's count of markers on nets that the
+round took up.
 
 signoff.csv holds the main figures of the last recorded sign-off run of
 each level; ``signoff run ... --record`` writes it.

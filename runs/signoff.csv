@@ -52,7 +52,7 @@ hiz_top,hold_slack_ns,0.010041
 hiz_top,max_delays_ns,13.1248
 hiz_top,period_ns,1.0416
 hiz_top,power_mw,353.859
-hiz_top,setup_slack_ns,0.003763
+hiz_top,setup_slack_ns,0.004493
 hiz_top,synth_cells,28799
 hiz_top,timed_endpoints,15764
 hiz_top,wire_length_um,315111

@@ -26,30 +26,29 @@ instance and the ECO revision of the slice also ends `SIGNOFF PASS`
 (runs/slice-eco-1.rst).
 
 The top (716.04 x 213.57 um, 3.35:1, within the 153,000 um2 ceiling)
-is routed but not signed off. Its layout is round 4 of the closing
-rounds on top-route-3 (top-closure-4, made with the scripts of commit
-bee489d), which mends the
-last slew misses of round 3 (top-closure-3) and changes 4 instances.
-Sign-off's timing, electrical, clocks, LVS, DRC, routing and levels
-groups pass on it, in three runs of some groups each: setup +3.8 ps at func/SS, +130.6 at TT, +193.0 at FF, hold +10.0 ps
-at FF, and no pin over the slew limit (worst 0.317 ns at SS against
-0.32). The flat timing check passes on it (setup +9.5 ps at SS). The
-function groups, the IR check and the record check were not run on
-round 4; on round 3 the function groups passed and the IR items were
-open. Round 3 had given each net across the
-slice row the strongest buffer as driver (flow/scripts/crossings.tcl);
-round 4 sizes drivers up on sign-off's extraction, buffers what sizing
-cannot mend from estimates, and routes the two crossing nets at twice
-the width and spacing (flow/scripts/slews.tcl). Still open at the top:
+is routed but not signed off. Its layout is round 5 of the closing
+rounds on top-route-3 (top-closure-5, scripts of commit 80a2176). Round 4
+(top-closure-4) mended the last slew misses of round 3 and gave the two
+nets across the slice row that still missed a routing rule of twice the
+minimum width on M4 to M7; that width is not in the kit's width table,
+and the deck's M4.W.3 forbids it on two M4 segments of one net, which
+sign-off's DRC, run on a sample of windows, had not drawn (found by
+reading the rule and the DEF, not by a marker). Round 5 routes both nets
+again at five times the minimum width, the next width that the table
+allows, and changes no instance (runs/top-closure-5.rst). A full
+sign-off run with the record (``signoff run signoff/hiz_top.toml
+--record``) passes every group on round 5 but the IR check: setup
++4.5 ps at func/SS, hold +10.0 ps at FF, no pin over the slew limit, and
+the function, DRC, LVS, levels and goals groups (figures in the table
+below). Still open at the top:
 
 - the top's own share of static IR drop on VSS (6.39 mV against
-  6.3 mV on round 3);
+  6.3 mV);
 - sign-off's own IR item, which reads about 19 mV at each slice's own
   node because it feeds a hardened block's current in at the middle of
   each supply pin (listed as a fault of the check, `tool:`);
-- the record check, since runs/signoff.csv still holds top-route-1's
-  figures;
-- the 1.0 GHz revision of the top (no round has been routed).
+- the 1.0 GHz revision of the top: its round from round 5 had not
+  finished routing when these records were written (runs/top-eco-2.rst).
 
 The flat timing check had dropped the slices' coupling capacitance on
 their port nets, which made one slice output read 27 ps early. It now
@@ -68,9 +67,9 @@ global routes are the flow's estimates.
 | Target | Specified | Measured | Run | State |
 |---|---|---|---|---|
 | core clock, slice | 960 MHz, slack >= 0 | setup +137.8 ps at func/SS; hold +17.3 ps at FF | slice-closure-1 | met (SIGNOFF PASS) |
-| core clock, top | 960 MHz, slack >= 0 | setup +3.8 ps at func/SS, +130.6 at TT, +193.0 at FF; hold +10.0 ps at FF; slew at most 0.317 ns (limit 0.32) at every corner; flat timing +9.5 ps setup at SS, +6.1 ps hold at FF (scripts/flat_timing.tcl) | top-closure-4 (round 4) | met in sign-off's timing, electrical, clocks, LVS and DRC groups |
+| core clock, top | 960 MHz, slack >= 0 | setup +4.5 ps at func/SS, +130.2 at TT, +193.4 at FF; hold +10.0 ps at FF; slew at most 0.317 ns (limit 0.32) at every corner; flat timing on round 4 +9.5 ps setup at SS, +6.1 ps hold at FF (scripts/flat_timing.tcl) | top-closure-5 (round 5); flat timing top-closure-4 | met in every sign-off group but IR (SIGNOFF OPEN on the tool row) |
 | ECO revision, slice | 1.0 GHz, at most 4% of instances a round | setup +97.5 ps at func/SS, hold +17.2 ps at FF; 0 instances changed | slice-eco-1 | met (SIGNOFF PASS) |
-| ECO revision, top | 1.0 GHz | a round on round 3 read -66.2 ps on 375 endpoints at SS at its start (sign-off's extraction) and repaired to -0.9 ps in its own estimate with 596 instances (1.76%); its routing stopped at the project's gate on markers of the start database, and it wrote no database | top-eco-1 | open |
+| ECO revision, top | 1.0 GHz, at most 4% of instances a round | setup -1.7 ps at func/SS on 2 of 7,767 endpoints (1.8 ps in all, tile-update input path); hold +10.0 ps at FF; no slew miss; clocks and frozen checks pass; 763 of 33,787 instances changed (2.26%, make eco-count-top) | top-eco-2 (round on round 5) | open: a second round to run |
 | boxes decided at the coarse levels | >= 1.0 per cycle | 1.000 | bench workload, slice-closure-1 sign-off | met in the bench |
 | block queries per slice | >= 1.0 per cycle | 1.000 (0.980 with updates) | bench workload, slice-closure-1 sign-off | met in the bench |
 | new-block update interval | <= 16 cycles | 16 | bench workload, slice-closure-1 sign-off | met in the bench |
@@ -86,7 +85,7 @@ global routes are the flow's estimates.
 | routing layers | slice M1-M6, top M1-M7 | both routed without a violation within their layers (sign-off's routing check) | slice-closure-1, top-closure-4 | met |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels | slice-closure-1, top-closure-4 | met |
 | scan | every flop on a chain | shift simulated through each chain of the final netlists: slice 8 chains, top 40 chains with 10,918 flops | slice-route-5, top-closure-4 | met |
-| static IR drop | <= 3% per rail (2.0% slice, 1.0% top) | slice 0.71% (sign-off, feed points every 5.4 um); top's own cells 6.28 mV on VDD and 6.39 mV on VSS against 6.3 mV (scripts/ir_sum.py), sum 1.78% and 1.71%; sign-off's check reads 2.75% at slice 2's own node, a fault of the check (signoff/pending, tool:) | slice-closure-1, top-closure-3 | open at the top by 0.09 mV on VSS |
+| static IR drop | <= 3% per rail (2.0% slice, 1.0% top) | slice 0.71% (sign-off, feed points every 5.4 um); top's own cells 6.28 mV on VDD and 6.39 mV on VSS against 6.3 mV (scripts/ir_sum.py), sum 1.78% and 1.71%; sign-off's check reads 2.75% at slice 2's own node, a fault of the check (signoff/pending, tool:) | slice-closure-1, top-closure-4 | open at the top by 0.09 mV on VSS |
 | coverage | 90% of lines and branches | sign-off's coverage check passes | slice-closure-1 | met |
 | mutants | 85% of 30, 70% of 20 in control | sign-off's mutants check passes | slice-closure-1 | met |
 | cells | slice 27,000, top 18,000 (estimates) | slice 18,167 and top 28,319 at synthesis; slice 21,140 routed | synthesis-1, slice-closure-1 | recorded |
@@ -116,39 +115,36 @@ has its own sign-off configurations (signoff/*_eco.toml) with a frozen
 table and a goal on each round's changed share, and the slice's
 hand-off views of both revisions are committed in views/, where
 sign-off's rebuilt check compares them with each new build; so are the
-top's base-revision SDC views (from top-closure-4), with a `[[rebuilt]]`
+top's base-revision SDC views (from top-closure-5), with a `[[rebuilt]]`
 entry of their own that passed (`signoff run --only rebuilt`).
 
 Open, each listed in signoff/pending with its figure:
 
 - The top's IR share: its own cells reach 6.39 mV on VSS against 6.3 mV
-  (1.0% of 0.63 V) at strip cells under slice 2's centre (top-closure-3,
-  as in top-closure-2); the sum of the levels, 1.78%, is within 3%.
-  Sign-off's own IR item at the top stays
-  open as a fault of the check (2.75% at the slice nodes,
-  runs/top-grid-1.rst), tried again with this version of the command.
-- Sign-off's record check at the top compares with top-route-1's
-  figures in runs/signoff.csv, which a `--record` run rewrites once the
-  top passes.
-- The top's 1.0 GHz revision. A round on round 3 (runs/top-eco-1.rst)
-  repaired -66.2 ps on 375 endpoints to -0.9 ps in its own estimate
-  with 1.76% of the instances, and its routing then stopped at the
-  project's gate on router markers that round 3's database already had.
-  The gate now counts only markers on the nets that a round took up.
-  The round must now start from round 4, the base revision's final
-  layout. Its sign-off, the top's 1.0 GHz hand-off views and release 1.0
-  have not been made.
+  (1.0% of 0.63 V) at strip cells under slice 2's centre (top-closure-5,
+  as in rounds 2 to 4); the sum of the levels, 1.78%, is within 3%.
+  Sign-off's own IR item at the top stays open as a fault of the check
+  (2.75% at the slice nodes, runs/top-grid-1.rst), tried again with
+  this version of the command on rounds 4 and 5.
+- The top's 1.0 GHz revision. Its round from round 5
+  (runs/top-eco-2.rst) changed 763 instances (2.26%), adding a repeater
+  halfway along seven long nets of the worst paths, routed clean, and
+  misses setup at SS by 1.7 ps on 2 endpoints of the tile-update input
+  path in sign-off's timing groups; hold, slew, clocks and the frozen
+  check pass. A second round, the round's layout and function groups,
+  its hand-off views and release 1.0 have not been made.
 - `make signoff` as a whole has not been run from a clean checkout; its
-  slice part (`make slice-closure`) has, and runs/signoff.csv holds the
-  slice's figures of slice-closure-1 and slice-eco-1 and the top's of
-  top-route-1 (the earlier outline). Rounds 3 and 4 of the top were run
-  with the target's own command rather than through make, and have no
-  stamps. The stamps of the slice's closing round and of the top's
-  rounds 1 and 2 name flow/scripts/eco.tcl, which has changed since, so
-  `make top-closure` would first run the slice's closing round and the
-  top's rounds 1 to 3 again. None of them takes the new branches, and
-  the routing gate's change can only let a pass end sooner, so they are
-  expected to give the same databases; that has not been run.
+  slice part (`make slice-closure`) has. A clean run of it was started
+  at commit 80a2176 and stopped with the session, in the slice's flow.
+  Rounds 3 to 5 of the top were run with the target's own command
+  rather than through make, and have no stamps; the stamps of the
+  slice's closing round and of the top's rounds 1 and 2 name
+  flow/scripts/eco.tcl, which has changed since, so `make top-closure`
+  runs the slice's closing round and all five rounds again. The new
+  branches of eco.tcl (repairs ``rules`` and ``repeaters``, the route
+  loading) are taken by none of rounds 1 to 4 but for the route
+  loading, which only makes the routes available earlier; that they
+  give the same databases has not been run.
 
 Known weaknesses, not yet mended:
 
