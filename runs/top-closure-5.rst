@@ -96,3 +96,10 @@ changed instances           4                   0
 
 The layout is in img/top-closure-5.png; excerpts are in
 reports/top-closure-5.txt.
+
+The project's checks on round 5 (``make slvt-share channel-width
+clock-tree flat-timing scan-shift-top``): SLVT 23.6% of the top's 33,780
+cells and 19.4% over the hierarchy; channels 8.208 um; flat clock tree
+552.0 ps insertion and 77.7 ps skew at SS, 385.1 ps and 87.3 ps at FF,
+both modes; flat timing +10.0 ps setup at SS and +6.3 ps hold at FF;
+scan shift through all 40 chains (10,918 flops). All pass.

@@ -146,3 +146,17 @@ placement), the function groups, IR and the record, and the round's
 hand-off views; the goals were not judged.
 The next round starts from this database and sign-off's extraction of
 it, for the two endpoints of the tile-update input path.
+
+A second round, probed
+----------------------
+
+A probe of a second round's setup repair on this database and
+sign-off's extraction of it (``ECO_REPAIRS='crossings setup'``, stopped
+before routing) read -4.0 ps on 9 endpoints in the round's own timing
+and stopped at its first move::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'hold12909/Y' and net 'net12908' at grid (133665, 208335): found route to 1 pins, expected 2
+
+Here the routes were loaded (the start has guides), so the net's guide
+in the round's database does not reach one of its pins; why has not
+been found. No second round has been run.

@@ -67,24 +67,24 @@ global routes are the flow's estimates.
 | Target | Specified | Measured | Run | State |
 |---|---|---|---|---|
 | core clock, slice | 960 MHz, slack >= 0 | setup +137.8 ps at func/SS; hold +17.3 ps at FF | slice-closure-1 | met (SIGNOFF PASS) |
-| core clock, top | 960 MHz, slack >= 0 | setup +4.5 ps at func/SS, +130.2 at TT, +193.4 at FF; hold +10.0 ps at FF; slew at most 0.317 ns (limit 0.32) at every corner; flat timing on round 4 +9.5 ps setup at SS, +6.1 ps hold at FF (scripts/flat_timing.tcl) | top-closure-5 (round 5); flat timing top-closure-4 | met in every sign-off group but IR (SIGNOFF OPEN on the tool row) |
+| core clock, top | 960 MHz, slack >= 0 | setup +4.5 ps at func/SS, +130.2 at TT, +193.4 at FF; hold +10.0 ps at FF; slew at most 0.317 ns (limit 0.32) at every corner; flat timing +10.0 ps setup at SS, +6.3 ps hold at FF (scripts/flat_timing.tcl) | top-closure-5 (round 5) | met in every sign-off group but IR (SIGNOFF OPEN on the tool row) |
 | ECO revision, slice | 1.0 GHz, at most 4% of instances a round | setup +97.5 ps at func/SS, hold +17.2 ps at FF; 0 instances changed | slice-eco-1 | met (SIGNOFF PASS) |
 | ECO revision, top | 1.0 GHz, at most 4% of instances a round | setup -1.7 ps at func/SS on 2 of 7,767 endpoints (1.8 ps in all, tile-update input path); hold +10.0 ps at FF; no slew miss; clocks and frozen checks pass; 763 of 33,787 instances changed (2.26%, make eco-count-top) | top-eco-2 (round on round 5) | open: a second round to run |
 | boxes decided at the coarse levels | >= 1.0 per cycle | 1.000 | bench workload, slice-closure-1 sign-off | met in the bench |
 | block queries per slice | >= 1.0 per cycle | 1.000 (0.980 with updates) | bench workload, slice-closure-1 sign-off | met in the bench |
 | new-block update interval | <= 16 cycles | 16 | bench workload, slice-closure-1 sign-off | met in the bench |
 | update to the coarse levels | <= 15 cycles from the slice port | 14 (level 4 written in cycle 13) | combiner message model, make model (bound 14 passes, 13 fails) | met in the model |
-| insertion delay | <= 595 ps, flat | 552.0 ps at SS, 385.1 ps at FF, func and shift modes (scripts/clock_tree.tcl) | top-closure-4 (round 4) | met |
-| skew | <= 100 ps, flat | 77.7 ps at SS, 87.3 ps at FF, func and shift modes | top-closure-4 (round 4) | met |
-| port registers near the clock mean | sign-off's clocks check | pass at both levels | slice-closure-1, top-closure-4 | met |
-| SLVT share | <= 28% of cells | slice 17.7% of 21,140, top 23.6% of 33,780, 19.4% over the hierarchy (scripts/slvt_share.tcl) | slice-closure-1, top-closure-4 | met |
+| insertion delay | <= 595 ps, flat | 552.0 ps at SS, 385.1 ps at FF, func and shift modes (scripts/clock_tree.tcl) | top-closure-5 (round 5) | met |
+| skew | <= 100 ps, flat | 77.7 ps at SS, 87.3 ps at FF, func and shift modes | top-closure-5 (round 5) | met |
+| port registers near the clock mean | sign-off's clocks check | pass at both levels | slice-closure-1, top-closure-5 | met |
+| SLVT share | <= 28% of cells | slice 17.7% of 21,140, top 23.6% of 33,780, 19.4% over the hierarchy (scripts/slvt_share.tcl) | slice-closure-1, top-closure-5 | met |
 | slice starting utilization | 52% (standard cells, taps and macros over the core) | 51.9% at the floorplan (scripts/utilization.tcl) | slice-closure-1 | met |
 | slice die area | <= 28,600 um2 | 28,343.5 um2 (155.52 x 182.25 um) | slice-closure-1 | met |
-| top die area and ratio | <= 153,000 um2, 2.7 to 3.4 | 152,925 um2, 3.35 (716.04 x 213.57 um) | top-closure-3 (round 4 keeps the outline) | met (sign-off's goals) |
-| channels between slices | <= 12 um | 8.208 um (scripts/channel_width.tcl) | top-closure-4 | met |
-| routing layers | slice M1-M6, top M1-M7 | both routed without a violation within their layers (sign-off's routing check) | slice-closure-1, top-closure-4 | met |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels | slice-closure-1, top-closure-4 | met |
-| scan | every flop on a chain | shift simulated through each chain of the final netlists: slice 8 chains, top 40 chains with 10,918 flops | slice-route-5, top-closure-4 | met |
+| top die area and ratio | <= 153,000 um2, 2.7 to 3.4 | 152,925 um2, 3.35 (716.04 x 213.57 um) | top-closure-5 (sign-off's goals) | met |
+| channels between slices | <= 12 um | 8.208 um (scripts/channel_width.tcl) | top-closure-5 | met |
+| routing layers | slice M1-M6, top M1-M7 | both routed without a violation within their layers (sign-off's routing check) | slice-closure-1, top-closure-5 | met |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels; sign-off's DRC runs the deck on a sample of windows (317 of 1,584 at the top) | slice-closure-1, top-closure-5 | met on the windows drawn |
+| scan | every flop on a chain | shift simulated through each chain of the final netlists: slice 8 chains, top 40 chains with 10,918 flops | slice-route-5, top-closure-5 | met |
 | static IR drop | <= 3% per rail (2.0% slice, 1.0% top) | slice 0.71% (sign-off, feed points every 5.4 um); top's own cells 6.28 mV on VDD and 6.39 mV on VSS against 6.3 mV (scripts/ir_sum.py), sum 1.78% and 1.71%; sign-off's check reads 2.75% at slice 2's own node, a fault of the check (signoff/pending, tool:) | slice-closure-1, top-closure-4 | open at the top by 0.09 mV on VSS |
 | coverage | 90% of lines and branches | sign-off's coverage check passes | slice-closure-1 | met |
 | mutants | 85% of 30, 70% of 20 in control | sign-off's mutants check passes | slice-closure-1 | met |
