@@ -235,7 +235,9 @@ placement with the floorplan and constraint checks
 top's synthesis, and `signoff run --early` on the slice's placed database
 and on the top's synthesised netlist.
 
-`make signoff` rebuilds both levels from a clean build folder to GDS,
+`make signoff` rebuilds both levels to GDS (from an empty build folder in
+a clean checkout; a run that stops resumes at the first stage whose
+content stamp is missing or stale, and `make clean` empties the folder),
 the slice through its closing ECO round (`make slice-closure`), writes
 the IR-drop feed points and the hand-off views, runs `signoff run` on
 both configurations and then the project's own checks: `make scan-shift-slice
@@ -250,7 +252,9 @@ threads (slice-closure-1), and the top from synthesis to its routed GDS
 about 2 h 40 min (top-route-3); each of the top's first two closing
 rounds spends about an hour rerouting every net (top-closure-2), and the
 third, which reroutes only its changed nets, took about 35 minutes
-(top-closure-3).
+(top-closure-3); the fifth, which reroutes two nets, took about 55
+minutes to its GDS, most of it in four router iterations over the whole
+die (top-closure-5).
 
 `make signoff-eco`, after `make signoff`, makes the 1.0 GHz revision:
 a round on the slice (`ECO_PERIOD=1000`), its views, a round on the top
@@ -269,8 +273,9 @@ Each stage of `make slice-final` and `make top-final` is redone only
 when the content stamp of its inputs has changed (flow/stages.mk); the
 top's stamps hold the slice views and GDS, and `make signoff-top`
 refuses a top built against other ones (`make top-slice-match`). The
-top's two closing rounds (`make top-closure1`, then `make top-closure`)
-have a stamp each. Every stage and check runs at eight threads.
+top's five closing rounds (`make top-closure1` to `make top-closure4`,
+then `make top-closure`) have a stamp each, so a run that stops resumes
+at the next round. Every stage and check runs at eight threads.
 
 A timing-ECO round on a routed level is `make slice-eco` or `make
 top-eco` (flow/eco.mk): it reads the level's final database and
