@@ -14,7 +14,7 @@ include scripts/scan.mk
 include scripts/reset.mk
 
 .PHONY: help ci function ci-flow early signoff signoff-layout signoff-slice signoff-top power-sources clean \
-  signoff-eco signoff-eco-layout signoff-slice-eco signoff-top-eco
+  signoff-eco signoff-eco-layout signoff-slice-eco signoff-top-eco eco-count-slice eco-count-top
 
 help:
 	@echo "make ci           landing checks: function, slice flow to global placement, early sign-off of both levels"
@@ -78,11 +78,19 @@ signoff: signoff-layout
 # the 1.0 GHz revision, on the layouts of make signoff: the slice's round reaches the top through its views and GDS
 ECO_SIGNOFF_CHECKS := signoff-slice-eco signoff-top-eco eco-count-slice eco-count-top
 
+# the top's second round resizes on sign-off's extraction of its first, whose repair had judged two resizes on its
+# own estimate and lost 2 ps with them
+top_eco_round2 = ECO_VARIANT=eco2 ECO_FROM=eco1 ECO_SLICE_VARIANT=eco1 ECO_PERIOD=1000 \
+  ECO_PARASITICS=$(HIZ_BUILD)/signoff/hiz_top_eco.round1/parasitics ECO_SIZES=$(HIZ_BUILD)/hiz_top/eco_sizes/eco2.txt
+
 signoff-eco-layout:
 	$(MAKE) slice-eco ECO_VARIANT=eco1 ECO_PERIOD=1000 ECO_REPAIRS=setup
 	$(MAKE) slice-eco-views ECO_VARIANT=eco1
 	$(MAKE) top-eco ECO_VARIANT=eco1 ECO_SLICE_VARIANT=eco1 ECO_PERIOD=1000 ECO_REPAIRS='crossings design setup repeaters setup hold slews'
-	$(MAKE) handoff-slice handoff-top HANDOFF_REVISION=eco ECO_VARIANT=eco1
+	signoff run signoff/hiz_top_eco.toml -D round=eco1 --only parasitics -j $(JOBS) --out build/signoff/hiz_top_eco.round1
+	$(MAKE) top-eco-sizing $(top_eco_round2)
+	$(MAKE) top-eco $(top_eco_round2) ECO_GUIDES=1 ECO_REPAIRS=sizes
+	$(MAKE) handoff-slice handoff-top HANDOFF_REVISION=eco ECO_VARIANT=eco1 ECO_TOP_VARIANT=eco2
 
 signoff-slice-eco:
 	signoff run signoff/hiz_slice_eco.toml -j $(JOBS) --out build/signoff/hiz_slice_eco
@@ -90,15 +98,20 @@ signoff-slice-eco:
 signoff-top-eco:
 	signoff run signoff/hiz_top_eco.toml -j $(JOBS) --out build/signoff/hiz_top_eco
 
-eco-count-slice eco-count-top: eco-count-%:
-	$(MAKE) --no-print-directory eco-count ECO_LEVEL=hiz_$* ECO_VARIANT=eco1
+# each round against its own start
+eco-count-slice:
+	$(MAKE) --no-print-directory eco-count ECO_LEVEL=hiz_slice ECO_VARIANT=eco1
+
+eco-count-top:
+	$(MAKE) --no-print-directory eco-count ECO_LEVEL=hiz_top ECO_VARIANT=eco1
+	$(MAKE) --no-print-directory eco-count ECO_LEVEL=hiz_top ECO_VARIANT=eco2 ECO_FROM=eco1
 
 signoff-eco: signoff-eco-layout
 	failures=0; \
 	for step in $(ECO_SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "make signoff-eco: $$step failed"; failures=$$((failures + 1)); }; \
 	done; \
-	$(MAKE) --no-print-directory handoff-spef HANDOFF_REVISION=eco ECO_VARIANT=eco1 || failures=$$((failures + 1)); \
+	$(MAKE) --no-print-directory handoff-spef HANDOFF_REVISION=eco ECO_VARIANT=eco1 ECO_TOP_VARIANT=eco2 || failures=$$((failures + 1)); \
 	test $$failures -eq 0
 
 clean:

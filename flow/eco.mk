@@ -9,6 +9,10 @@ ECO_LIMIT ?= 4
 ECO_PERIOD ?=
 # 1 lets a closing round of the base revision take buffers out; timing ECO rounds add and resize only
 ECO_REMOVE_BUFFERS ?= 0
+# 1 routes nets again globally whose pins lie outside the start's stored guides, before any repair
+ECO_GUIDES ?= 0
+# list of resizes for the repair 'sizes', from scripts/eco_sizing.tcl
+ECO_SIZES ?=
 
 hiz_variant = $(HIZ_BUILD)/$(1)/results/asap7/$(1)/$(2)
 
@@ -31,11 +35,12 @@ eco_clock = $(if $(ECO_PERIOD),HIZ_CLOCK_PERIOD=$(ECO_PERIOD))
 eco_round = $(call hiz_run,$(1),$(HIZ_ROOT)/flow/scripts/eco.tcl,eco) FLOW_VARIANT=$(ECO_VARIANT) $(2) $(eco_clock) \
     HIZ_ECO_START=$(call eco_start,$(1)) HIZ_ECO_PARASITICS=$(call eco_parasitics,$(1)) \
     HIZ_ECO_SDC=$(call eco_sdc,$(1)) HIZ_ECO_REPAIRS='$(ECO_REPAIRS)' HIZ_ECO_LIMIT=$(ECO_LIMIT) HIZ_ECO_ROUTE=$(ECO_ROUTE) \
-    HIZ_ECO_REMOVE_BUFFERS=$(ECO_REMOVE_BUFFERS) && \
+    HIZ_ECO_REMOVE_BUFFERS=$(ECO_REMOVE_BUFFERS) HIZ_ECO_GUIDES=$(ECO_GUIDES) $(if $(ECO_SIZES),HIZ_ECO_SIZES=$(ECO_SIZES)) && \
   cp $(call hiz_variant,$(1),$(ECO_VARIANT))/6_1_fill.sdc $(call hiz_variant,$(1),$(ECO_VARIANT))/6_final.sdc && \
   $(call hiz_orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) $(2) $(eco_clock) do-6_report do-gds
 
-.PHONY: slice-closure top-closure1 top-closure2 top-closure3 top-closure4 top-closure slice-eco slice-eco-views top-eco eco-count eco-count-bad
+.PHONY: slice-closure top-closure1 top-closure2 top-closure3 top-closure4 top-closure slice-eco slice-eco-views top-eco \
+  top-eco-sizing eco-count eco-count-bad
 
 # the base revision's closing round: sign-off's extraction of the routed slice, then a round on it for the
 # last hold misses, which only the routed clock wires show (runs/slice-closure-1.rst)
@@ -107,7 +112,7 @@ top_round_removal_4 = 0
 top_round_removal_5 = 0
 top_round_args = root=$(HIZ_ROOT) config=$(HIZ_ROOT)/flow/hiz_top/config.mk \
   variables='SDC_FILE PRE_GLOBAL_ROUTE_TCL HIZ_BLOCK_VIEW' \
-  inputs='$(addprefix $(HIZ_ROOT)/flow/scripts/,eco.tcl clock_rebalance.tcl strays.tcl crossings.tcl slews.tcl repeaters.tcl) $(HIZ_ROOT)/scripts/eco_changes.tcl' \
+  inputs='$(addprefix $(HIZ_ROOT)/flow/scripts/,eco.tcl clock_rebalance.tcl strays.tcl crossings.tcl slews.tcl repeaters.tcl guides.tcl sizes.tcl) $(HIZ_ROOT)/scripts/eco_changes.tcl' \
   $(hiz_settings) setting=ECO_LIMIT=$(TOP_CLOSURE_LIMIT) setting=ECO_ROUTE=$(top_round_route_$(1)) \
   setting=ECO_REMOVE_BUFFERS=$(top_round_removal_$(1)) slice='$(hiz_slice_files)' \
   label='hiz_top closing round $(1)' stamp=$(call hiz_top_round,$(1))/6_final.stamp \
@@ -149,6 +154,18 @@ slice-eco-views:
 
 top-eco:
 	$(call eco_round,hiz_top,$(eco_top_slice))
+
+# resizes for the repair 'sizes' of a top round, chosen at the slow corner and checked for hold at the fast one
+ECO_SIZING_MARGIN ?= 3
+ECO_SIZING_HOLD ?= 5
+top-eco-sizing:
+	mkdir -p $(dir $(ECO_SIZES))
+	for corner in slow fast; do \
+	  $(call hiz_run,hiz_top,$(HIZ_ROOT)/flow/scripts/eco_sizing.tcl,eco_sizing_$$corner) FLOW_VARIANT=$(ECO_VARIANT) \
+	    $(eco_top_slice) $(eco_clock) HIZ_CORNER=$$corner HIZ_ECO_START=$(call eco_start,hiz_top) \
+	    HIZ_ECO_PARASITICS=$(call eco_parasitics,hiz_top) HIZ_ECO_SDC=$(call eco_sdc,hiz_top) HIZ_ECO_SIZES=$(ECO_SIZES) \
+	    HIZ_SIZING_MARGIN=$(ECO_SIZING_MARGIN) HIZ_SIZING_HOLD=$(ECO_SIZING_HOLD) || exit 1; \
+	done
 
 # instances changed by a round, against the limit
 ECO_LEVEL ?= hiz_slice

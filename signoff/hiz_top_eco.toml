@@ -2,9 +2,11 @@ include = ["signoff/hiz_top_eco.limits.toml", "signoff/hiz_top.sources.toml", "s
 design = "designs/hiz_top.json"
 patience = 4
 
-# the 1.0 GHz revision: a timing ECO round on the base revision's top, with the slice of the slice's own round
+# the 1.0 GHz revision: two timing ECO rounds on the base revision's top (round names the last), with the slice of
+# the slice's own round
 [vars]
-round = "eco1"
+round = "eco2"
+slice_round = "eco1"
 
 [files]
 synth = "build/hiz_top/results/asap7/hiz_top/base/1_2_yosys.v"
@@ -18,9 +20,9 @@ keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
 
 [[macro]]
 name = "hiz_slice"
-lef = "build/hiz_slice/views_$round/hiz_slice.lef"
-gds = "build/hiz_slice/results/asap7/hiz_slice/$round/6_final.gds"
-lib = { slow = "build/hiz_slice/views_$round/hiz_slice_slow.lib", fast = "build/hiz_slice/views_$round/hiz_slice_fast.lib", typical = "build/hiz_slice/views_$round/hiz_slice_typical.lib" }
+lef = "build/hiz_slice/views_$slice_round/hiz_slice.lef"
+gds = "build/hiz_slice/results/asap7/hiz_slice/$slice_round/6_final.gds"
+lib = { slow = "build/hiz_slice/views_$slice_round/hiz_slice_slow.lib", fast = "build/hiz_slice/views_$slice_round/hiz_slice_fast.lib", typical = "build/hiz_slice/views_$slice_round/hiz_slice_typical.lib" }
 
 # the workload at the revision's period, which sign-off's power check requires
 [power]

@@ -13,6 +13,9 @@ foreach file [list $start_database $parasitics/SS.spef $parasitics/FF.spef $::en
 read_db $start_database
 set block [ord::get_db_block]
 set level [$block getName]
+if {[info exists ::env(HIZ_ECO_GUIDES)] && $::env(HIZ_ECO_GUIDES)} {
+  source $::env(HIZ_ROOT)/flow/scripts/guides.tcl
+}
 
 # sign-off's extraction, one file a corner. Its divider is '|', since instance names hold '/'; read with the
 # default divider, the nets of the top's delay buffers behind the AXI clock gate came without parasitics and their
@@ -157,6 +160,9 @@ foreach repair $repairs {
     repeaters {
       source $::env(HIZ_ROOT)/flow/scripts/repeaters.tcl
     }
+    sizes {
+      source $::env(HIZ_ROOT)/flow/scripts/sizes.tcl
+    }
     design {
       # slew and capacitance hold in shift mode too, so the scan controls' trees are repaired with them free
       unset_case_analysis [get_ports {scan_en test_mode}]
@@ -170,7 +176,7 @@ foreach repair $repairs {
       repair_timing_helper -hold -max_buffer_percent $limit
     }
     default {
-      utl::error FLW 941 "eco: no repair named $repair (clock, strays, crossings, slews, rules, repeaters, design, setup, hold)"
+      utl::error FLW 941 "eco: no repair named $repair (clock, strays, crossings, slews, rules, repeaters, sizes, design, setup, hold)"
     }
   }
 }
