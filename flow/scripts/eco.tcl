@@ -257,6 +257,9 @@ dict for {name net} $touched {
 puts "eco: wires of $rerouted nets taken up for routing again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+if {[info exists stale_guides]} {
+  hiz_restore_guides $stale_guides $touched
+}
 
 # detailed routing with the flow's settings
 set_propagated_clock [all_clocks]

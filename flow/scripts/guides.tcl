@@ -13,7 +13,7 @@ set grid_y [$grid getGridY]
 set gcell_width [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
 set gcell_height [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
 
-set stale 0
+set stale_guides [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
@@ -49,11 +49,40 @@ foreach net [$block getNets] {
     }
   }
   if {$outside ne ""} {
+    set saved {}
+    foreach guide $guides {
+      set box [$guide getBox]
+      lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set stale_guides [$net getName] $saved
     $outside disconnect
     $outside connect $net
-    incr stale
   }
 }
-puts "guides: $stale nets with a pin outside their stored guides, routed again globally"
-
+puts "guides: [dict size $stale_guides] nets with a pin outside their stored guides, routed again globally"
 global_route -end_incremental
+
+# the database keeps the start's guides of these nets, which their wires follow: with the new ones the router's
+# first iteration on the top had 7,760 violations halfway, where the round before had 1,239 in all. The repairs
+# read the new routes held in memory, and eco.tcl puts the start's guides back once more after the round's own
+# global route, for every such net that no repair changed
+proc hiz_restore_guides {stale_guides skipped} {
+  set block [ord::get_db_block]
+  dict for {name saved} $stale_guides {
+    if {[dict exists $skipped $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide [lreverse $saved] {
+      lassign $guide layer via_layer west south east north congested jumper connected
+      set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $west $south $east $north] $congested]
+      $restored setIsJumper $jumper
+      $restored setIsConnectedToTerm $connected
+    }
+  }
+}
+hiz_restore_guides $stale_guides {}
