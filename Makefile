@@ -14,7 +14,7 @@ include scripts/scan.mk
 include scripts/reset.mk
 
 .PHONY: help ci function ci-flow early signoff signoff-layout signoff-slice signoff-top power-sources clean \
-  signoff-eco signoff-eco-layout signoff-slice-eco signoff-top-eco eco-count-slice eco-count-top
+  signoff-eco signoff-eco-layout signoff-slice-eco signoff-top-eco eco-count-slice eco-count-top checks-eco
 
 help:
 	@echo "make ci           landing checks: function, slice flow to global placement, early sign-off of both levels"
@@ -76,7 +76,7 @@ signoff: signoff-layout
 	test $$failures -eq 0
 
 # the 1.0 GHz revision, on the layouts of make signoff: the slice's round reaches the top through its views and GDS
-ECO_SIGNOFF_CHECKS := signoff-slice-eco signoff-top-eco eco-count-slice eco-count-top
+ECO_SIGNOFF_CHECKS := signoff-slice-eco signoff-top-eco eco-count-slice eco-count-top checks-eco
 
 # the top's second round resizes on sign-off's extraction of its first, whose repair had judged two resizes on its
 # own estimate and lost 2 ps with them
@@ -89,7 +89,7 @@ signoff-eco-layout:
 	$(MAKE) top-eco ECO_VARIANT=eco1 ECO_SLICE_VARIANT=eco1 ECO_PERIOD=1000 ECO_REPAIRS='crossings design setup repeaters setup hold slews'
 	signoff run signoff/hiz_top_eco.toml -D round=eco1 --only parasitics -j $(JOBS) --out build/signoff/hiz_top_eco.round1
 	$(MAKE) top-eco-sizing $(top_eco_round2)
-	$(MAKE) top-eco $(top_eco_round2) ECO_GUIDES=1 ECO_REPAIRS=sizes
+	$(MAKE) top-eco $(top_eco_round2) ECO_REPAIRS=sizes
 	$(MAKE) handoff-slice handoff-top HANDOFF_REVISION=eco ECO_VARIANT=eco1 ECO_TOP_VARIANT=eco2
 
 signoff-slice-eco:
@@ -105,6 +105,19 @@ eco-count-slice:
 eco-count-top:
 	$(MAKE) --no-print-directory eco-count ECO_LEVEL=hiz_top ECO_VARIANT=eco1
 	$(MAKE) --no-print-directory eco-count ECO_LEVEL=hiz_top ECO_VARIANT=eco2 ECO_FROM=eco1
+
+# the project's checks on the revision's final layouts and sign-off runs, at its period; the floorplan's
+# utilization is the base revision's
+eco_checks = CHECK_SLICE_ODB=$(call hiz_variant,hiz_slice,eco1)/6_final.odb CHECK_TOP_ODB=$(call hiz_variant,hiz_top,eco2)/6_final.odb \
+  CHECK_SLICE_REPORT=$(HIZ_BUILD)/signoff/hiz_slice_eco/report.json CHECK_TOP_REPORT=$(HIZ_BUILD)/signoff/hiz_top_eco/report.json \
+  HIZ_CHECKS=$(HIZ_BUILD)/checks_eco HIZ_CLOCK_PERIOD=1000
+
+checks-eco:
+	failures=0; \
+	for check in slvt-share channel-width clock-tree flat-timing ir-sum; do \
+	  $(MAKE) --no-print-directory $$check $(eco_checks) || failures=$$((failures + 1)); \
+	done; \
+	test $$failures -eq 0
 
 signoff-eco: signoff-eco-layout
 	failures=0; \

@@ -9,8 +9,6 @@ ECO_LIMIT ?= 4
 ECO_PERIOD ?=
 # 1 lets a closing round of the base revision take buffers out; timing ECO rounds add and resize only
 ECO_REMOVE_BUFFERS ?= 0
-# 1 routes nets again globally whose pins lie outside the start's stored guides, before any repair
-ECO_GUIDES ?= 0
 # list of resizes for the repair 'sizes', from scripts/eco_sizing.tcl
 ECO_SIZES ?=
 
@@ -35,7 +33,7 @@ eco_clock = $(if $(ECO_PERIOD),HIZ_CLOCK_PERIOD=$(ECO_PERIOD))
 eco_round = $(call hiz_run,$(1),$(HIZ_ROOT)/flow/scripts/eco.tcl,eco) FLOW_VARIANT=$(ECO_VARIANT) $(2) $(eco_clock) \
     HIZ_ECO_START=$(call eco_start,$(1)) HIZ_ECO_PARASITICS=$(call eco_parasitics,$(1)) \
     HIZ_ECO_SDC=$(call eco_sdc,$(1)) HIZ_ECO_REPAIRS='$(ECO_REPAIRS)' HIZ_ECO_LIMIT=$(ECO_LIMIT) HIZ_ECO_ROUTE=$(ECO_ROUTE) \
-    HIZ_ECO_REMOVE_BUFFERS=$(ECO_REMOVE_BUFFERS) HIZ_ECO_GUIDES=$(ECO_GUIDES) $(if $(ECO_SIZES),HIZ_ECO_SIZES=$(ECO_SIZES)) && \
+    HIZ_ECO_REMOVE_BUFFERS=$(ECO_REMOVE_BUFFERS) $(if $(ECO_SIZES),HIZ_ECO_SIZES=$(ECO_SIZES)) && \
   cp $(call hiz_variant,$(1),$(ECO_VARIANT))/6_1_fill.sdc $(call hiz_variant,$(1),$(ECO_VARIANT))/6_final.sdc && \
   $(call hiz_orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) $(2) $(eco_clock) do-6_report do-gds
 
@@ -112,7 +110,7 @@ top_round_removal_4 = 0
 top_round_removal_5 = 0
 top_round_args = root=$(HIZ_ROOT) config=$(HIZ_ROOT)/flow/hiz_top/config.mk \
   variables='SDC_FILE PRE_GLOBAL_ROUTE_TCL HIZ_BLOCK_VIEW' \
-  inputs='$(addprefix $(HIZ_ROOT)/flow/scripts/,eco.tcl clock_rebalance.tcl strays.tcl crossings.tcl slews.tcl repeaters.tcl guides.tcl sizes.tcl) $(HIZ_ROOT)/scripts/eco_changes.tcl' \
+  inputs='$(addprefix $(HIZ_ROOT)/flow/scripts/,eco.tcl clock_rebalance.tcl strays.tcl crossings.tcl slews.tcl repeaters.tcl sizes.tcl) $(HIZ_ROOT)/scripts/eco_changes.tcl' \
   $(hiz_settings) setting=ECO_LIMIT=$(TOP_CLOSURE_LIMIT) setting=ECO_ROUTE=$(top_round_route_$(1)) \
   setting=ECO_REMOVE_BUFFERS=$(top_round_removal_$(1)) slice='$(hiz_slice_files)' \
   label='hiz_top closing round $(1)' stamp=$(call hiz_top_round,$(1))/6_final.stamp \

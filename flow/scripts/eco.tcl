@@ -13,9 +13,6 @@ foreach file [list $start_database $parasitics/SS.spef $parasitics/FF.spef $::en
 read_db $start_database
 set block [ord::get_db_block]
 set level [$block getName]
-if {[info exists ::env(HIZ_ECO_GUIDES)] && $::env(HIZ_ECO_GUIDES)} {
-  source $::env(HIZ_ROOT)/flow/scripts/guides.tcl
-}
 
 # sign-off's extraction, one file a corner. Its divider is '|', since instance names hold '/'; read with the
 # default divider, the nets of the top's delay buffers behind the AXI clock gate came without parasitics and their
@@ -257,9 +254,6 @@ dict for {name net} $touched {
 puts "eco: wires of $rerouted nets taken up for routing again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-if {[info exists stale_guides]} {
-  hiz_restore_guides $stale_guides $touched
-}
 
 # detailed routing with the flow's settings
 set_propagated_clock [all_clocks]
