@@ -205,9 +205,11 @@ is judged over its own cells (Specification, Power grid and IR drop).
 The slice is signed off for setup and hold in the functional and
 scan-shift modes at the slow (0.63 V, 100 C) and fast corners, with 5%
 on-chip variation, in both revisions
-(runs/slice-closure-1.rst, runs/slice-eco-1.rst). The top is not yet
-signed off in either revision; its open items and their figures are in
-signoff/pending and the README. On the top's base-revision layout, round
+(runs/slice-closure-1.rst, runs/slice-eco-1.rst). The top meets setup
+and hold in both modes at both corners in both revisions, but is not
+signed off in either, since sign-off's IR item stays open as a fault of
+the check; its open items and their figures are in signoff/pending and
+the README. On the top's base-revision layout, round
 3 of the closing rounds (runs/top-closure-3.rst), the clock reaches the
 sinks of the hierarchy 474.3 to 552.0 ps after the ``clk`` pin at the
 slow corner and 297.8 to 385.1 ps after it at the fast corner, in both
@@ -219,3 +221,13 @@ the flat clock check reads the same insertion delay on it, with 87.3 ps
 of skew at the fast corner. Round 5 (runs/top-closure-5.rst), the base
 revision's final layout, routes two signal nets again and changes no
 instance; sign-off's clocks check passes on it.
+
+The top's ECO revision is two timing ECO rounds on round 5
+(runs/top-eco-2.rst, runs/top-eco-3.rst), which change 763 and then 2
+instances and no clock cell. On it the clock reaches the sinks of the
+hierarchy 474.2 to 552.1 ps after the ``clk`` pin at the slow corner and
+298.1 to 384.7 ps after it at the fast corner, a skew of 77.9 ps and
+86.6 ps (scripts/clock_tree.tcl, both modes). At 1.0 GHz the top keeps
++3.2 ps of setup slack at the slow corner, on the input path from
+``tu0_data`` to the tile-update buffer of slice 0, and +10.0 ps of hold
+at the fast corner, on sign-off's extraction.

@@ -65,6 +65,8 @@ top-eco-2a       d3a8868  final (ECO)     n/r     n/r       n/r    n/a          
 top-eco-2b       378fc43  final (ECO)     -16.6   -105.6    n/r    n/a             39   n/r    top-eco-2.rst, wide rule; stopped (Rect Only)
 top-closure-5    80a2176  sign-off        +4.5    0         +10.0  n/a             0    n/r    top-closure-5.rst, round 5; full run with record
 top-eco-2        80a2176  sign-off        -1.7    -1.8      +10.0  n/a             0    n/r    top-eco-2.rst, 1.0 GHz on round 5; 2.26%
+top-eco-3a       1e56e6f  final (ECO)     n/r     n/r       n/r    n/a             n/r  n/r    top-eco-3.rst, guides renewed; stopped in routing
+top-eco-3        4c96518  sign-off        +3.2    0         +10.0  n/a             0    n/r    top-eco-3.rst, second 1.0 GHz round; full run with record
 ===============  =======  ==============  ======  ========  =====  ==============  ===  =====  ==================================
 
 n/a: the stage does not have the figure. n/r: not recorded by that run.
@@ -123,6 +125,13 @@ the IR items open as a fault of the check), and top-eco-2 sign-off's
 timing, electrical, clocks and frozen groups on the 1.0 GHz round; the
 DRC column of both is the router's count of markers on nets that the
 round took up.
+
+top-eco-3a was stopped in the router's first iteration, at 7,760
+violations halfway, after the guides of 7,886 nets had been renewed and
+their wires taken up; it wrote no database. top-eco-3 gives the figures
+of a full sign-off run of the second round (every group; the IR items
+open as a fault of the check), and the router's count of markers on
+nets that the round took up.
 
 signoff.csv holds the main figures of the last recorded sign-off run of
 each level; ``signoff run ... --record`` writes it.

@@ -56,3 +56,24 @@ hiz_top,setup_slack_ns,0.004493
 hiz_top,synth_cells,28799
 hiz_top,timed_endpoints,15764
 hiz_top,wire_length_um,315111
+hiz_top_eco,bench_block_query_rate,1
+hiz_top_eco,bench_block_query_rate_with_updates,0.98
+hiz_top_eco,bench_box_rate,1
+hiz_top_eco,bench_cycles,14305
+hiz_top_eco,bench_fallback_share,0.498
+hiz_top_eco,bench_update_interval,16
+hiz_top_eco,cell_area_um2,4418.64
+hiz_top_eco,core_area_um2,150921
+hiz_top_eco,die_area_um2,152925
+hiz_top_eco,die_aspect_ratio,3.35272
+hiz_top_eco,eco_changed_share,0.022508
+hiz_top_eco,excepted_endpoints,48
+hiz_top_eco,exceptions,7
+hiz_top_eco,hold_slack_ns,0.010041
+hiz_top_eco,max_delays_ns,13
+hiz_top_eco,period_ns,1
+hiz_top_eco,power_mw,359.571
+hiz_top_eco,setup_slack_ns,0.003175
+hiz_top_eco,synth_cells,28799
+hiz_top_eco,timed_endpoints,15764
+hiz_top_eco,wire_length_um,315384

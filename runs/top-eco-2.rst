@@ -158,5 +158,6 @@ and stopped at its first move::
    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'hold12909/Y' and net 'net12908' at grid (133665, 208335): found route to 1 pins, expected 2
 
 Here the routes were loaded (the start has guides), so the net's guide
-in the round's database does not reach one of its pins; why has not
-been found. No second round has been run.
+in the round's database does not reach one of its pins. The cause, a
+resize of this round that moved a pin out of the net's stored guides,
+and the second round are in runs/top-eco-3.rst.

@@ -36,3 +36,8 @@ vars = { HIZ_CLOCK_PERIOD = "1000" }
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/hiz_top_shift.sdc"]
+
+# hand-off views (make handoff-top HANDOFF_REVISION=eco), compared with the committed ones
+[[rebuilt]]
+committed = "views/eco/hiz_top_*.sdc"
+built = "build/handoff/eco/hiz_top_*.sdc"

@@ -12,7 +12,9 @@ timing ECO.
 ![slice routed](runs/img/slice-closure-1.png)
 
 The design is **not signed off**: the slice is, in both revisions, and
-the top is not. The RTL is frozen at 186bd0b (Specification, RTL
+the top is not, in either. The top's layouts pass every sign-off group
+but the IR check in both revisions, whose open item is a fault of the
+check (below). The RTL is frozen at 186bd0b (Specification, RTL
 freeze), with one change made under the freeze's rule at e624bc3 for the
 top's timing in the wider die.
 
@@ -47,8 +49,12 @@ below). Still open at the top:
 - sign-off's own IR item, which reads about 19 mV at each slice's own
   node because it feeds a hardened block's current in at the middle of
   each supply pin (listed as a fault of the check, `tool:`);
-- the 1.0 GHz revision of the top: its round from round 5 had not
-  finished routing when these records were written (runs/top-eco-2.rst).
+- the same IR items on the top's 1.0 GHz revision, two timing ECO
+  rounds on round 5 (top-eco-2 and top-eco-3), which meets 1.0 GHz on
+  sign-off's extraction with +3.2 ps of setup slack and +10.0 ps of hold
+  (a full sign-off run with the record, `SIGNOFF OPEN hiz_top_eco`, 30
+  groups passed, open: ir; runs/top-eco-3.rst, scripts of commit
+  4c96518).
 
 The flat timing check had dropped the slices' coupling capacitance on
 their port nets, which made one slice output read 27 ps early. It now
@@ -69,15 +75,15 @@ global routes are the flow's estimates.
 | core clock, slice | 960 MHz, slack >= 0 | setup +137.8 ps at func/SS; hold +17.3 ps at FF | slice-closure-1 | met (SIGNOFF PASS) |
 | core clock, top | 960 MHz, slack >= 0 | setup +4.5 ps at func/SS, +130.2 at TT, +193.4 at FF; hold +10.0 ps at FF; slew at most 0.317 ns (limit 0.32) at every corner; flat timing +10.0 ps setup at SS, +6.3 ps hold at FF (scripts/flat_timing.tcl) | top-closure-5 (round 5) | met in every sign-off group but IR (SIGNOFF OPEN on the tool row) |
 | ECO revision, slice | 1.0 GHz, at most 4% of instances a round | setup +97.5 ps at func/SS, hold +17.2 ps at FF; 0 instances changed | slice-eco-1 | met (SIGNOFF PASS) |
-| ECO revision, top | 1.0 GHz, at most 4% of instances a round | setup -1.7 ps at func/SS on 2 of 7,767 endpoints (1.8 ps in all, tile-update input path); hold +10.0 ps at FF; no slew miss; clocks and frozen checks pass; 763 of 33,787 instances changed (2.26%, make eco-count-top) | top-eco-2 (round on round 5) | open: a second round to run |
+| ECO revision, top | 1.0 GHz, at most 4% of instances a round | setup +3.2 ps at func/SS, +110.5 at TT, +165.0 at FF; hold +10.0 ps at FF; slew at most 0.317 ns; round 1 changed 763 of 33,787 instances (2.26%), round 2 resized 2 of 33,906 (0.01%) (make eco-count-top) | top-eco-3 (second round, variant eco2) | met in every sign-off group but IR (SIGNOFF OPEN on the tool row) |
 | boxes decided at the coarse levels | >= 1.0 per cycle | 1.000 | bench workload, slice-closure-1 sign-off | met in the bench |
 | block queries per slice | >= 1.0 per cycle | 1.000 (0.980 with updates) | bench workload, slice-closure-1 sign-off | met in the bench |
 | new-block update interval | <= 16 cycles | 16 | bench workload, slice-closure-1 sign-off | met in the bench |
 | update to the coarse levels | <= 15 cycles from the slice port | 14 (level 4 written in cycle 13) | combiner message model, make model (bound 14 passes, 13 fails) | met in the model |
-| insertion delay | <= 595 ps, flat | 552.0 ps at SS, 385.1 ps at FF, func and shift modes (scripts/clock_tree.tcl) | top-closure-5 (round 5) | met |
-| skew | <= 100 ps, flat | 77.7 ps at SS, 87.3 ps at FF, func and shift modes | top-closure-5 (round 5) | met |
+| insertion delay | <= 595 ps, flat | 552.0 ps at SS, 385.1 ps at FF, func and shift modes (scripts/clock_tree.tcl); ECO revision 552.1 and 384.7 ps | top-closure-5 (round 5), top-eco-3 | met |
+| skew | <= 100 ps, flat | 77.7 ps at SS, 87.3 ps at FF, func and shift modes; ECO revision 77.9 and 86.6 ps | top-closure-5 (round 5), top-eco-3 | met |
 | port registers near the clock mean | sign-off's clocks check | pass at both levels | slice-closure-1, top-closure-5 | met |
-| SLVT share | <= 28% of cells | slice 17.7% of 21,140, top 23.6% of 33,780, 19.4% over the hierarchy (scripts/slvt_share.tcl) | slice-closure-1, top-closure-5 | met |
+| SLVT share | <= 28% of cells | slice 17.7% of 21,140, top 23.6% of 33,780, 19.4% over the hierarchy (scripts/slvt_share.tcl); ECO revision top 25.1% of 33,899, 19.8% over the hierarchy | slice-closure-1, top-closure-5, top-eco-3 | met |
 | slice starting utilization | 52% (standard cells, taps and macros over the core) | 51.9% at the floorplan (scripts/utilization.tcl) | slice-closure-1 | met |
 | slice die area | <= 28,600 um2 | 28,343.5 um2 (155.52 x 182.25 um) | slice-closure-1 | met |
 | top die area and ratio | <= 153,000 um2, 2.7 to 3.4 | 152,925 um2, 3.35 (716.04 x 213.57 um) | top-closure-5 (sign-off's goals) | met |
@@ -126,27 +132,40 @@ Open, each listed in signoff/pending with its figure:
   Sign-off's own IR item at the top stays open as a fault of the check
   (2.75% at the slice nodes, runs/top-grid-1.rst), tried again with
   this version of the command on rounds 4 and 5.
-- The top's 1.0 GHz revision. Its round from round 5
-  (runs/top-eco-2.rst) changed 763 instances (2.26%), adding a repeater
-  halfway along seven long nets of the worst paths, routed clean, and
-  misses setup at SS by 1.7 ps on 2 endpoints of the tile-update input
-  path in sign-off's timing groups; hold, slew, clocks and the frozen
-  check pass. A second round, the round's layout and function groups,
-  its hand-off views and release 1.0 have not been made.
-- `make signoff` as a whole has not been run from a clean checkout; its
-  slice part (`make slice-closure`) has. A clean run of it was started
-  at commit 80a2176 and stopped with the session, in the slice's flow.
-  Rounds 3 to 5 of the top were run with the target's own command
-  rather than through make, and have no stamps; the stamps of the
-  slice's closing round and of the top's rounds 1 and 2 name
-  flow/scripts/eco.tcl, which has changed since, so `make top-closure`
-  runs the slice's closing round and all five rounds again. The new
-  branches of eco.tcl (repairs ``rules`` and ``repeaters``, the route
-  loading) are taken by none of rounds 1 to 4 but for the route
-  loading, which only makes the routes available earlier; that they
-  give the same databases has not been run.
+- The top's 1.0 GHz revision is open on the same IR items, and so is
+  not signed off; every other group passes in a full run with the
+  record. Its IR sum also fails at the revision's workload: the top's
+  own cells drop 6.38 mV on VDD and 6.50 mV on VSS against 6.3 mV
+  (`make checks-eco`). Its first
+  round from round 5 (runs/top-eco-2.rst) changed 763 instances
+  (2.26%) and missed setup by 1.7 ps on the tile-update input path. The
+  second (runs/top-eco-3.rst) resizes two cells of that path, chosen on
+  sign-off's extraction by flow/scripts/eco_sizing.tcl, and meets setup
+  with +3.2 ps. Release 1.0 has not been made, since sign-off's
+  `--release` bars any open item and the top keeps its IR items open.
+- `make signoff` as a whole has not finished from a clean checkout. A
+  clean run started at commit 4b204d3, whose scripts differ from later
+  ones only by an ECO option that the base revision does not take (the
+  guide renewal, taken out again in 4c96518), rebuilt the slice through
+  its closing round with the same netlist, DEF and views as those
+  recorded and a GDS that differs only in its record dates (the round
+  again changed 626 instances and routed to +137.8 ps setup and
+  +17.3 ps hold in its own figures). It was in the top's routing when
+  these records were written and stops with the session; its stamps let
+  it resume there. Rounds 3 to 5 of the top were run with the target's
+  own command rather than through make, and have no stamps; that the
+  top's rounds rebuilt through make give the recorded databases has not
+  been run.
 
 Known weaknesses, not yet mended:
+
+- The global-route guides stored in the top's databases are those of
+  the last full global route for nets that a round's repair changed, so
+  on the first 1.0 GHz round's database 7,886 of 34,623 nets have a pin
+  outside their guides, and repair_timing stops there with RSZ-0074.
+  Routing them again globally takes up their wires (runs/top-eco-3.rst),
+  so the second round resizes on sign-off's extraction instead and runs
+  no repair_timing.
 
 - Any edit of a level's config.mk, comments included, makes the stage
   driver redo that level from synthesis, and the driver is not safe
@@ -257,11 +276,16 @@ minutes to its GDS, most of it in four router iterations over the whole
 die (top-closure-5).
 
 `make signoff-eco`, after `make signoff`, makes the 1.0 GHz revision:
-a round on the slice (`ECO_PERIOD=1000`), its views, a round on the top
-against them, the revision's hand-off views, sign-off of
-signoff/hiz_slice_eco.toml and signoff/hiz_top_eco.toml and `make
-eco-count` on each level. The slice's round and sign-off took about 40
-minutes (slice-eco-1).
+a round on the slice (`ECO_PERIOD=1000`), its views, two rounds on the
+top against them (the second resizes the cells that
+flow/scripts/eco_sizing.tcl picks on sign-off's extraction of the
+first, `make top-eco-sizing`), the revision's hand-off views, sign-off
+of signoff/hiz_slice_eco.toml and signoff/hiz_top_eco.toml, `make
+eco-count` on each round and `make checks-eco` (the project's checks on
+the revision's layouts). The slice's round and sign-off took about 40
+minutes (slice-eco-1); the top's second round about 50 minutes to its
+GDS, and its full sign-off run 75 minutes at six jobs (top-eco-3). It
+has not been run as one command.
 
 `make handoff HANDOFF_REVISION=base` (or `eco`) writes each level's GDS,
 DEF, netlist, sign-off's SPEF at the slow and fast corners, an SDC for
@@ -282,9 +306,12 @@ top-eco` (flow/eco.mk): it reads the level's final database and
 sign-off's extraction of it, repairs slew, setup and hold by resizing,
 threshold swaps and buffers within `ECO_LIMIT` percent of the
 instances, reroutes what changed and writes a variant of its own
-(`ECO_VARIANT`). `ECO_PERIOD=1000` times the round at 1.0 GHz. `make
-eco-count` compares a round with its start and fails above the limit;
-`make eco-count-bad` shows it failing.
+(`ECO_VARIANT`). `ECO_PERIOD=1000` times the round at 1.0 GHz, and
+`ECO_FROM` starts it from another round. With `ECO_REPAIRS=sizes` it
+applies the list of resizes (`ECO_SIZES`) that `make top-eco-sizing`
+writes from sign-off's extraction at the slow corner and checks for hold
+at the fast corner. `make eco-count` compares a round with its start and
+fails above the limit; `make eco-count-bad` shows it failing.
 
 Other targets: `make slice-place`, `make slice-cts`, `make slice-grt`,
 `make slice-final`, `make slice-views`, `make top-place`, `make
