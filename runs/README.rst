@@ -67,6 +67,8 @@ top-closure-5    80a2176  sign-off        +4.5    0         +10.0  n/a          
 top-eco-2        80a2176  sign-off        -1.7    -1.8      +10.0  n/a             0    n/r    top-eco-2.rst, 1.0 GHz on round 5; 2.26%
 top-eco-3a       1e56e6f  final (ECO)     n/r     n/r       n/r    n/a             n/r  n/r    top-eco-3.rst, guides renewed; stopped in routing
 top-eco-3        4c96518  sign-off        +3.2    0         +10.0  n/a             0    n/r    top-eco-3.rst, second 1.0 GHz round; full run with record
+release-1        bb7e954  sign-off        +137.8  0         +17.3  n/a             0    2,558  release-1.rst, hiz_slice --release; pass
+release-1-eco    bb7e954  sign-off        +97.5   0         +17.2  n/a             0    2,558  release-1.rst, hiz_slice_eco --release; pass
 ===============  =======  ==============  ======  ========  =====  ==============  ===  =====  ==================================
 
 n/a: the stage does not have the figure. n/r: not recorded by that run.
@@ -132,6 +134,10 @@ their wires taken up; it wrote no database. top-eco-3 gives the figures
 of a full sign-off run of the second round (every group; the IR items
 open as a fault of the check), and the router's count of markers on
 nets that the round took up.
+
+release-1 and release-1-eco give the figures of the slice's
+``--release`` runs in the two revisions; their DRC column is sign-off's
+DRC group, which passed.
 
 signoff.csv holds the main figures of the last recorded sign-off run of
 each level; ``signoff run ... --record`` writes it.

@@ -82,22 +82,45 @@ global routes are the flow's estimates.
 | update to the coarse levels | <= 15 cycles from the slice port | 14 (level 4 written in cycle 13) | combiner message model, make model (bound 14 passes, 13 fails) | met in the model |
 | insertion delay | <= 595 ps, flat | 552.0 ps at SS, 385.1 ps at FF, func and shift modes (scripts/clock_tree.tcl); ECO revision 552.1 and 384.7 ps | top-closure-5 (round 5), top-eco-3 | met |
 | skew | <= 100 ps, flat | 77.7 ps at SS, 87.3 ps at FF, func and shift modes; ECO revision 77.9 and 86.6 ps | top-closure-5 (round 5), top-eco-3 | met |
-| port registers near the clock mean | sign-off's clocks check | pass at both levels | slice-closure-1, top-closure-5 | met |
+| port registers near the clock mean | sign-off's clocks check | pass at both levels, in both revisions | slice-closure-1, top-closure-5, slice-eco-1, top-eco-3 | met |
 | SLVT share | <= 28% of cells | slice 17.7% of 21,140, top 23.6% of 33,780, 19.4% over the hierarchy (scripts/slvt_share.tcl); ECO revision top 25.1% of 33,899, 19.8% over the hierarchy | slice-closure-1, top-closure-5, top-eco-3 | met |
 | slice starting utilization | 52% (standard cells, taps and macros over the core) | 51.9% at the floorplan (scripts/utilization.tcl) | slice-closure-1 | met |
 | slice die area | <= 28,600 um2 | 28,343.5 um2 (155.52 x 182.25 um) | slice-closure-1 | met |
 | top die area and ratio | <= 153,000 um2, 2.7 to 3.4 | 152,925 um2, 3.35 (716.04 x 213.57 um) | top-closure-5 (sign-off's goals) | met |
 | channels between slices | <= 12 um | 8.208 um (scripts/channel_width.tcl) | top-closure-5 | met |
 | routing layers | slice M1-M6, top M1-M7 | both routed without a violation within their layers (sign-off's routing check) | slice-closure-1, top-closure-5 | met |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels; sign-off's DRC runs the deck on a sample of windows (317 of 1,584 at the top) | slice-closure-1, top-closure-5 | met on the windows drawn |
-| scan | every flop on a chain | shift simulated through each chain of the final netlists: slice 8 chains, top 40 chains with 10,918 flops | slice-route-5, top-closure-5 | met |
-| static IR drop | <= 3% per rail (2.0% slice, 1.0% top) | slice 0.71% (sign-off, feed points every 5.4 um); top's own cells 6.28 mV on VDD and 6.39 mV on VSS against 6.3 mV (scripts/ir_sum.py), sum 1.78% and 1.71%; sign-off's check reads 2.75% at slice 2's own node, a fault of the check (signoff/pending, tool:) | slice-closure-1, top-closure-4 | open at the top by 0.09 mV on VSS |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels, in both revisions; sign-off's DRC runs the deck on a sample of windows (317 of 1,584 at the top) | slice-closure-1, top-closure-5, top-eco-3 | met on the windows drawn |
+| scan | every flop on a chain | shift simulated through each chain of the final netlists: slice 8 chains, top 40 chains with 10,918 flops, in both revisions | slice-route-5, top-closure-5, top-eco-3 | met |
+| static IR drop | <= 3% per rail (2.0% slice, 1.0% top) | slice 0.71% (sign-off, feed points every 5.4 um); top's own cells 6.28 mV on VDD and 6.39 mV on VSS against 6.3 mV (scripts/ir_sum.py), sum 1.78% and 1.71%; sign-off's check reads 2.75% at slice 2's own node, a fault of the check (signoff/pending, tool:); ECO revision (359.6 mW) top's own cells 6.38 and 6.50 mV, sums 1.83% and 1.75%, sign-off's check 2.79% | slice-closure-1, top-closure-4, top-eco-3 | open at the top by 0.09 mV on VSS, and by 0.08 and 0.20 mV in the ECO revision |
 | coverage | 90% of lines and branches | sign-off's coverage check passes | slice-closure-1 | met |
 | mutants | 85% of 30, 70% of 20 in control | sign-off's mutants check passes | slice-closure-1 | met |
 | cells | slice 27,000, top 18,000 (estimates) | slice 18,167 and top 28,319 at synthesis; slice 21,140 routed | synthesis-1, slice-closure-1 | recorded |
 
 `QUERY_DEPTH` is 24, the setting within the accepted 8 to 24 that comes
 nearest the slice estimate (runs/synthesis-1.rst).
+
+## Release 1.0
+
+Release 1.0 is commit bb7e954, and it is **not signed off** at the top.
+It holds both revisions of both levels, with their hand-off views in
+views/base and views/eco (the large ones listed in each manifest.txt):
+
+| Revision | Level | Layout | Scripts | Sign-off |
+|---|---|---|---|---|
+| base, 960 MHz | slice | slice-closure-1 | 2ade9fb, rebuilt the same at c6dbe9e and 4b204d3 | `SIGNOFF PASS`, and `--release` passes (release-1) |
+| base, 960 MHz | top | top-closure-5 | 80a2176 | `SIGNOFF OPEN`, open only on IR |
+| ECO, 1.0 GHz | slice | slice-eco-1 | 7859bb0 (its record) | `SIGNOFF PASS`, and `--release` passes (release-1) |
+| ECO, 1.0 GHz | top | top-eco-3 | 4c96518 | `SIGNOFF OPEN`, open only on IR |
+
+The top's open items are sign-off's IR check, which reads about 19.5 mV
+at each slice's own node (a fault of the check, `tool:` rows in
+signoff/pending), and its own share of the static drop, 0.08 to 0.20 mV
+over its 6.3 mV (1.0%) budget; the sum of the levels is within 3% on
+both rails in both revisions. `--release` was not run on the top's
+configurations, since it bars any open item. `make signoff` and then
+`make signoff-eco` rebuild everything from a clean checkout; neither has
+yet been timed as one command, and their recorded parts add up to about
+12 hours and about 4 1/2 hours at eight threads.
 
 ## What is closed and what is open
 
@@ -141,8 +164,11 @@ Open, each listed in signoff/pending with its figure:
   (2.26%) and missed setup by 1.7 ps on the tile-update input path. The
   second (runs/top-eco-3.rst) resizes two cells of that path, chosen on
   sign-off's extraction by flow/scripts/eco_sizing.tcl, and meets setup
-  with +3.2 ps. Release 1.0 has not been made, since sign-off's
-  `--release` bars any open item and the top keeps its IR items open.
+  with +3.2 ps.
+- Release 1.0 (commit bb7e954, section Release 1.0) is not signed off
+  at the top. Sign-off's `--release` bars any open item, so it was run
+  on the slice's two configurations only, where it passes
+  (runs/release-1.rst).
 - `make signoff` as a whole has not finished from a clean checkout. A
   clean run started at commit 4b204d3, whose scripts differ from later
   ones only by an ECO option that the base revision does not take (the
