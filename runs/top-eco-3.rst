@@ -120,12 +120,14 @@ SLVT, top and hierarchy      n/r             25.1%, 19.8%
 
 The worst setup path is now ``tu0_data[3]`` to
 ``u_tu_buffer0/spare_data[3]`` at +3.2 ps, and ``spare_data[32]``
-reads +3.8 ps. The changed share against round 5 is sign-off's goal (added, resized
-and removed over placed cells, both rounds together). Every group but IR passes, the function groups (bench,
-coverage, mutants, gate-level simulation) and the DRC, which runs the
-deck on sign-off's sample of windows, among them. The IR items stay open
-as a fault of the check, now with a row of their own for this
-configuration: 19.5 mV at slice 2's node on each rail, as on round 5.
+reads +3.8 ps. The changed share against round 5 is sign-off's goal
+(added, resized and removed over placed cells, both rounds together).
+Every group but IR passes, the function groups (bench, coverage,
+mutants, gate-level simulation) and the DRC, which runs the deck on
+sign-off's sample of windows, among them. The IR items stay open as a
+fault of the check, now with a row of their own for this configuration:
+19.5 mV (2.79%) at slice 2's node on each rail, against 2.75% on
+round 5 at 960 MHz.
 
 The project's checks on the revision (``make checks-eco``, each run on
 its own here): flat insertion 552.1 ps and skew 77.9 ps at the slow
@@ -139,5 +141,9 @@ the round's netlists passes (``make scan-shift-top SCAN_VARIANT=eco2
 SCAN_SLICE_VARIANT=eco1``). The layout is in img/top-eco-3.png;
 excerpts are in reports/top-eco-3.txt.
 
-Not run: ``make signoff-eco`` as one command; the round's stages were
-run by their own targets with the same arguments.
+Not run: ``make signoff-eco`` as one command. The round's stages were
+run by their own targets with the same arguments, except that the
+sizing and the round read the first round's extraction from
+build/signoff/hiz_top_eco/parasitics, of which
+build/signoff/hiz_top_eco.round1 (where the recipe writes it) is a copy.
+The clean ``make signoff`` ran beside the round at eight threads.
