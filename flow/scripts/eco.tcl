@@ -367,9 +367,9 @@ if {$::env(HIZ_ECO_ROUTE) eq "touched"} {
     set violations [eco_route 1 {*}$route_args -droute_end_iter 4]
   }
   # the router's further passes work on the wires that it has, so a stall is carried on once before all is
-  # taken up; on the top, routing all again from the same guides had stopped at 197 violations
+  # taken up
   if {$violations > 0} {
-    set violations [eco_route 1b {*}$route_args]
+    set violations [eco_route 1b {*}$route_args -droute_end_iter 4]
   }
 }
 if {$violations != 0} {
@@ -382,7 +382,9 @@ if {$violations != 0} {
   }
   puts "eco: wires of all $count routed nets taken up"
   set eco_all_taken 1
-  set violations [eco_route 2 {*}$route_args]
+  # the router keeps the last end iteration that it was given, so the full pass names its default of 64.
+  # Without it, the top's round 4 in a clean build stopped after the fourth iteration at 14 violations.
+  set violations [eco_route 2 {*}$route_args -droute_end_iter 64]
 }
 if {$violations != 0} {
   utl::error FLW 946 "eco: detailed routing left $violations violations"
