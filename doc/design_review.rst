@@ -252,4 +252,7 @@ findings, and the plan was changed for each.
      - stamp tests in the stage driver's record, slice-closure-1 (a
        clean rebuild of the slice gave the databases of slice-route-5,
        and a rebuild of its tree stage on gave the same netlist and
-       views), ``make signoff`` from a clean checkout
+       views), ``make signoff`` from a clean checkout (signoff-clean-1:
+       the slice rebuilt the same and passed sign-off with its record;
+       the top's fourth round stopped in routing, mended, and the run
+       not yet finished)

@@ -169,19 +169,21 @@ Open, each listed in signoff/pending with its figure:
   at the top. Sign-off's `--release` bars any open item, so it was run
   on the slice's two configurations only, where it passes
   (runs/release-1.rst).
-- `make signoff` as a whole has not finished from a clean checkout. A
-  clean run started at commit 4b204d3, whose scripts differ from later
-  ones only by an ECO option that the base revision does not take (the
-  guide renewal, taken out again in 4c96518), rebuilt the slice through
-  its closing round with the same netlist, DEF and views as those
-  recorded and a GDS that differs only in its record dates (the round
-  again changed 626 instances and routed to +137.8 ps setup and
-  +17.3 ps hold in its own figures). It was in the top's routing when
-  these records were written and stops with the session; its stamps let
-  it resume there. Rounds 3 to 5 of the top were run with the target's
-  own command rather than through make, and have no stamps; that the
-  top's rounds rebuilt through make give the recorded databases has not
-  been run.
+- `make signoff` as a whole has not finished from a clean checkout
+  (runs/signoff-clean-1.rst). A clean run at commit 4b204d3, whose
+  base-revision scripts are those of later commits (they differ only by
+  an ECO option that the base revision does not take), rebuilt the
+  slice with the recorded netlist, DEF and views, and sign-off of that
+  slice passed with every figure equal to runs/signoff.csv. The top's
+  routed flow result was also the recorded one byte for byte, but its
+  closing rounds parted slightly from the recorded ones, which were made
+  at earlier commits, and round 4 stopped in routing (FLW-0946, 14
+  violations): the router kept the end iteration of the round's first
+  passes for the full pass after them. That is mended (c9a6657), and a
+  second clean run, in a clone of that commit, is rebuilding the
+  hierarchy for `make signoff` and then `make signoff-eco`. Whether a
+  clean build gives the top's recorded figures within the record's
+  tolerance is open.
 
 Known weaknesses, not yet mended:
 
@@ -193,6 +195,12 @@ Known weaknesses, not yet mended:
   so the second round resizes on sign-off's extraction instead and runs
   no repair_timing.
 
+- The stamp of the slice's closing round holds every ECO script, those
+  that only the 1.0 GHz rounds use among them, and every stage of the
+  top holds the slice's stamp and GDS, whose bytes carry the dates it
+  was written. An edit of any ECO script therefore redoes the slice's
+  round and the whole top from synthesis, even where the slice comes out
+  the same (the clean run at 38048d4, runs/signoff-clean-1.rst).
 - Any edit of a level's config.mk, comments included, makes the stage
   driver redo that level from synthesis, and the driver is not safe
   under `make -j`. The tree and global route of top-grt-2 were run
@@ -229,9 +237,10 @@ Known weaknesses, not yet mended:
   access point on the top, and the pass that flow/scripts/eco.tcl then
   starts in the same session stalled at 197 violations; the same
   database routed cleanly in a session of its own. The closing rounds
-  therefore reroute every net in one pass. The timing-ECO rounds still
-  reroute the changed nets first, and eco.tcl's fallback and its comment
-  stay as they are until a change that reruns the slice's round.
+  therefore reroute every net in one pass. That full pass inherited the
+  first pass's end iteration of four until c9a6657
+  (runs/signoff-clean-1.rst), which probably explains the stall as
+  well; the 197-violation case was not run again.
 - The slice's closing round added 625 hold buffers (3.05% of its
   instances) and rerouted every signal net, since rerouting only the
   changed nets had stalled (eco-1).
