@@ -69,8 +69,8 @@ top-eco-3a       1e56e6f  final (ECO)     n/r     n/r       n/r    n/a          
 top-eco-3        4c96518  sign-off        +3.2    0         +10.0  n/a             0    n/r    top-eco-3.rst, second 1.0 GHz round; full run with record
 release-1        bb7e954  sign-off        +137.8  0         +17.3  n/a             0    2,558  release-1.rst, hiz_slice --release; pass
 release-1-eco    bb7e954  sign-off        +97.5   0         +17.2  n/a             0    2,558  release-1.rst, hiz_slice_eco --release; pass
-signoff-clean-1  4b204d3  sign-off        +137.8  0         +17.3  n/a             0    2,558  signoff-clean-1.rst, hiz_slice of a clean build; pass
-signoff-clean-1b 4b204d3  final (ECO)     +1.6    0         +7.2   n/a             14   n/r    signoff-clean-1.rst, top round 4 of a clean build; failed
+clean-1          4b204d3  sign-off        +137.8  0         +17.3  n/a             0    2,558  signoff-clean-1.rst, hiz_slice of a clean build; pass
+clean-1-top      4b204d3  final (ECO)     +1.6    0         +7.2   n/a             14   n/r    signoff-clean-1.rst, top round 4 of a clean build; failed
 ===============  =======  ==============  ======  ========  =====  ==============  ===  =====  ==================================
 
 n/a: the stage does not have the figure. n/r: not recorded by that run.
@@ -141,9 +141,9 @@ release-1 and release-1-eco give the figures of the slice's
 ``--release`` runs in the two revisions; their DRC column is sign-off's
 DRC group, which passed.
 
-signoff-clean-1 gives the slice's sign-off on the build of a clean
+clean-1 gives the slice's sign-off on the build of a clean
 ``make signoff``; its DRC column is sign-off's DRC group.
-signoff-clean-1b is the top's round 4 of that build: its slack is that
+clean-1-top is the top's round 4 of that build: its slack is that
 of the round's start (sign-off's extraction of round 3 read in the
 round's session), and its DRC column the router's count when the full
 pass stopped.

@@ -113,7 +113,9 @@ clean run at 38048d4, then in the top's round 1, was stopped, and
 its clone at c9a6657. Its build folder keeps the slice's flow through
 routing, whose stamps still match; every later stage runs again,
 because eco.tcl is an input of the slice's closing round and the top's
-stages hold the slice's stamp and GDS.
+stages hold the slice's stamp and GDS. The slice's closing round at c9a6657
+again gave the netlist, DEF and views of slice-closure-1 byte for
+byte.
 
 Times
 -----
