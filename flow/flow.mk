@@ -74,10 +74,21 @@ slice-final: slice-route
 slice-check:
 	$(call hiz_run,hiz_slice,$(HIZ_ROOT)/scripts/check_floorplan.tcl,check_floorplan) HIZ_STAGE=$(or $(HIZ_STAGE),3_place)
 
-# the checker must reject a slice whose first bank macro is turned
+# the checker must reject a slice whose first bank macro is turned, one with a chain too few and one with a flop
+# off its chain, each on the verdict that the break concerns
+hiz_check_fails = ! $(call hiz_run,hiz_slice,$(HIZ_ROOT)/scripts/check_floorplan.tcl,check_floorplan_bad) HIZ_STAGE=$(1) \
+  > $(HIZ_BUILD)/hiz_slice/check_bad.txt; status=$$?; cat $(HIZ_BUILD)/hiz_slice/check_bad.txt; \
+  test $$status -eq 0 && grep -q '^FAIL $(2)' $(HIZ_BUILD)/hiz_slice/check_bad.txt
+
 slice-check-bad:
 	$(call hiz_run,hiz_slice,$(HIZ_ROOT)/flow/scripts/turn_macro.tcl,turn_macro) HIZ_STAGE=3_3_place_gp
-	! $(call hiz_run,hiz_slice,$(HIZ_ROOT)/scripts/check_floorplan.tcl,check_floorplan_bad) HIZ_STAGE=3_3_place_gp_turned
+	$(call hiz_check_fails,3_3_place_gp_turned,macro arrangement)
+	for break in join off; do \
+	  $(call hiz_run,hiz_slice,$(HIZ_ROOT)/scripts/scan_chain_break.tcl,scan_chain_break_$$break) HIZ_STAGE=3_3_place_gp \
+	    HIZ_SCAN_BREAK=$$break || exit 1; \
+	done
+	$(call hiz_check_fails,3_3_place_gp_scan_join,scan flops and chains)
+	$(call hiz_check_fails,3_3_place_gp_scan_off,scan flops and chains)
 
 # landing check: synthesis to global placement, then the floorplan and constraint checks in both modes
 slice-ci: slice-gp

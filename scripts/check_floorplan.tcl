@@ -390,18 +390,104 @@ foreach cell $cells {
     lappend problems "[$cell getName] ($master) is not a scan flop"
   }
 }
-set chain_inputs 0
-foreach bterm [$block getBTerms] {
-  if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      incr chain_inputs
-      break
+# chains: once the stage is stitched, each scan flop's SI comes from a scan_in port or from another scan flop's
+# output, through buffers and inverters at most, in exactly as many chains as the specification gives (eight at
+# each level, Specification section Clocks, resets and modes)
+set specified_chains 8
+set stitched [regexp {^(3_3|3_4|3_5|3_place|[4-6]_)} $stage]
+proc net_driver {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName]]
     }
   }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list pin $iterm]
+    }
+  }
+  return {none}
 }
-set chains [expr {$chain_inputs ? "$chain_inputs scan inputs drive chains" : "chains not stitched yet"}]
-verdict scan "scan flops" $problems "($scan_flops of $flops flops, [llength $asynchronous] asynchronous without a scan twin, $chains)"
+proc scan_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq "NULL"} {
+      return {none}
+    }
+    set driver [net_driver $net]
+    if {[lindex $driver 0] ne "pin"} {
+      return $driver
+    }
+    set pin [lindex $driver 1]
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDF} $master]} {
+      return [list flop [$inst getName]]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return [list cell "[$inst getName] ($master)"]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {none}
+}
+set chain_heads {}
+set next_flop [dict create]
+set chain_note "chains not stitched yet"
+if {$stitched} {
+  foreach cell $cells {
+    if {![regexp {^SDF} [[$cell getMaster] getName]]} continue
+    set name [$cell getName]
+    lassign [scan_source [$cell findITerm SI]] kind source
+    switch $kind {
+      port {
+        if {[string match scan_in* $source]} {
+          lappend chain_heads [list $source $name]
+        } else {
+          lappend problems "$name: SI is driven by port $source, not a scan_in port"
+        }
+      }
+      flop {
+        if {[dict exists $next_flop $source]} {
+          lappend problems "$name and [dict get $next_flop $source] both follow $source"
+        }
+        dict set next_flop $source $name
+      }
+      cell {
+        lappend problems "$name: SI is driven by $source, not by a scan_in port or a flop"
+      }
+      default {
+        lappend problems "$name: SI is not driven"
+      }
+    }
+  }
+
+  # walk each chain from its port, so that loops and forks show as flops that no chain reaches
+  set reached [dict create]
+  foreach head $chain_heads {
+    lassign $head port flop
+    while {$flop ne "" && ![dict exists $reached $flop]} {
+      dict set reached $flop $port
+      set flop [expr {[dict exists $next_flop $flop] ? [dict get $next_flop $flop] : ""}]
+    }
+  }
+  set unreached [expr {$scan_flops - [dict size $reached]}]
+  if {$unreached > 0} {
+    lappend problems "$unreached scan flops are on no chain from a scan_in port"
+  }
+  set ports [lmap head $chain_heads {lindex $head 0}]
+  foreach port [lsort -unique $ports] {
+    if {[llength [lsearch -all $ports $port]] > 1} {
+      lappend problems "$port starts more than one chain"
+    }
+  }
+  set chain_count [llength [lsort -unique $ports]]
+  if {$chain_count != $specified_chains} {
+    lappend problems "$chain_count chains, the specification gives $specified_chains"
+  }
+  set chain_note "$chain_count chains from scan_in ports"
+}
+verdict scan "scan flops and chains" $problems "($scan_flops of $flops flops, [llength $asynchronous] asynchronous without a scan twin, $chain_note)"
 foreach name $asynchronous {
   puts "     asynchronous: $name"
 }
