@@ -14,7 +14,8 @@ include scripts/scan.mk
 include scripts/reset.mk
 
 .PHONY: help ci function ci-flow early signoff signoff-layout signoff-slice signoff-top power-sources clean \
-  signoff-eco signoff-eco-layout signoff-slice-eco signoff-top-eco eco-count-slice eco-count-top checks-eco
+  signoff-eco signoff-eco-layout signoff-slice-eco signoff-top-eco eco-count-slice eco-count-top checks-eco \
+  scan-shift-eco reset-xcheck-eco
 
 help:
 	@echo "make ci           landing checks: function, slice flow to global placement, early sign-off of both levels"
@@ -25,8 +26,8 @@ help:
 
 # sign-off function checks on the RTL and the bench
 function:
-	signoff run signoff/hiz_top.toml --only lock,design,bench,mutants -j $(JOBS) --out build/ci/hiz_top.function
-	signoff run signoff/hiz_slice.toml --only lock,design,bench -j $(JOBS) --out build/ci/hiz_slice.function
+	signoff run signoff/hiz_top.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/ci/hiz_top.function
+	signoff run signoff/hiz_slice.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/ci/hiz_slice.function
 
 # slice to global placement with its floorplan checks, then a slice abstract from that
 # database so that the top can be synthesised against it
@@ -76,7 +77,7 @@ signoff: signoff-layout
 	test $$failures -eq 0
 
 # the 1.0 GHz revision, on the layouts of make signoff: the slice's round reaches the top through its views and GDS
-ECO_SIGNOFF_CHECKS := signoff-slice-eco signoff-top-eco eco-count-slice eco-count-top checks-eco
+ECO_SIGNOFF_CHECKS := signoff-slice-eco signoff-top-eco eco-count-slice eco-count-top scan-shift-eco reset-xcheck-eco checks-eco
 
 # the top's second round resizes on sign-off's extraction of its first, whose repair had judged two resizes on its
 # own estimate and lost 2 ps with them
@@ -105,6 +106,21 @@ eco-count-slice:
 eco-count-top:
 	$(MAKE) --no-print-directory eco-count ECO_LEVEL=hiz_top ECO_VARIANT=eco1
 	$(MAKE) --no-print-directory eco-count ECO_LEVEL=hiz_top ECO_VARIANT=eco2 ECO_FROM=eco1
+
+# the shift through every chain and the four-state reset simulation on the revision's final netlists, whose chains
+# are those that the base revision stitched
+scan-shift-eco:
+	failures=0; \
+	for level in slice top; do \
+	  $(MAKE) --no-print-directory scan-shift-$$level SCAN_VARIANT=eco2 SCAN_SLICE_VARIANT=eco1 \
+	    SCAN_BUILD=$(HIZ_BUILD)/scan_shift_eco || failures=$$((failures + 1)); \
+	done; \
+	test $$failures -eq 0
+
+reset-xcheck-eco:
+	$(MAKE) --no-print-directory reset-xcheck-netlist RESET_XCHECK_RUN=netlist_eco \
+	  RESET_XCHECK_TOP=build/hiz_top/results/asap7/hiz_top/eco2/6_final.v \
+	  RESET_XCHECK_SLICE=build/hiz_slice/results/asap7/hiz_slice/eco1/6_final.v
 
 # the project's checks on the revision's final layouts and sign-off runs, at its period; the floorplan's
 # utilization is the base revision's

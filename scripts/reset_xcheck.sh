@@ -4,6 +4,9 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 mode=${1:?mode rtl, netlist or bad}
 work=build/reset_xcheck/$mode
+if [[ $mode == netlist ]]; then
+  work=build/reset_xcheck/${RESET_XCHECK_RUN:-netlist}
+fi
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 period_ns=$(jq -r '.clocks[0].period_ns' designs/hiz_top.json)
 mkdir -p "$work"
