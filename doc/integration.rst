@@ -25,11 +25,11 @@ update raises a depth, the setup unit must hold the boxes that depend on
 it until 48 cycles after the handshake.
 
 The depth unit must send each tile to the port of the slice that owns its
-block. An update sent to the wrong port is accepted, dropped and counted
-in ``DROP_COUNT``. Each port takes one update to a new block every 16
-cycles, and updates to the block in flight in the two cycles after it
-are merged at once, so the depth unit gets the best rate by sending the
-tiles of one block back to back. Updates at one port take effect in
+block. An update sent to the wrong port is accepted and then dropped by
+the slice, which counts it in ``DROP_COUNT``. Each port takes one update
+to a new block every 16 cycles, and updates to the block in flight in the
+two cycles after it are merged at once, so the depth unit gets the best
+rate by sending the tiles of one block back to back. Updates at one port take effect in
 order, and updates at different ports have no order between them.
 
 Clocks
@@ -40,14 +40,14 @@ gate that passes every second ``clk`` pulse, so its rising edges are
 aligned with every second rising edge of ``clk`` and it is high for half
 a ``clk`` period, 521 ps in every 2,083 ps at 960 MHz. The AXI4-Lite
 master must be clocked by ``s_axi_aclk`` and must accept that duty cycle.
-Its AXI4-Lite timing is referred to ``s_axi_aclk`` at the block's pin.
 
-``s_axi_aclk`` keeps running through a reset of either domain alone. It
-stops low while both resets are asserted, and restarts at the third
-rising edge of ``clk`` after ``rst_n`` is released. A release of
-``s_axi_aresetn`` alone does not restart it, so after a joint reset the
-AXI4-Lite master waits for ``rst_n`` as well. In shift mode ``test_mode`` holds the
-clock gate open and ``s_axi_aclk`` follows ``clk``.
+``s_axi_aclk`` stops low during a joint reset and when the two resets
+overlap as the Interface document (Resets) describes, and keeps running
+through any other reset. It restarts at the third rising edge of ``clk``
+after ``rst_n`` is released. A release of ``s_axi_aresetn`` alone does
+not restart it, so after a joint reset the AXI4-Lite master waits for
+``rst_n`` as well. In shift mode ``test_mode`` holds the clock gate open
+and ``s_axi_aclk`` follows ``clk``.
 
 Resets
 ------
@@ -79,7 +79,8 @@ writes 1 to ``CLEAR`` and may poll ``STATUS.CLEARING`` until it reads 0.
 Nothing needs to stop beforehand. The block lowers ``box_ready`` and
 every ``tuN_ready``, lets the boxes it has accepted finish against the
 old levels, discards the tile updates held at its ports, and then clears
-in about 260 cycles.
+every level. The Interface document (Clear) bounds the time that this
+takes.
 
 Every tile update accepted before the clear is erased by it, and the
 ready outputs are low before the ``CLEAR`` write completes. The depth unit
@@ -142,20 +143,31 @@ mode ``scan_en`` and ``test_mode`` must be held low.
 Port timing
 -----------
 
-The budgets are external delays referred to the clock at the block's
-pins. Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and
-every output to drive 4 fF. The budgets are the same in both revisions.
+The budgets are external delays, each with a maximum and a minimum. The
+``s_axi_*`` budgets are referred to ``s_axi_aclk`` at its pin. Every other
+budget is referred to the mean clock arrival of the top's registers,
+which the constraints take as the clock pin of the register nearest that
+mean and the hand-off SDC names as the reference pin of each delay. At
+the slow corner that pin is clocked 520.7 ps after the ``clk`` pin on
+sign-off's setup paths, which carry the 5% late derate, in the base
+revision (top-closure-5) and 521.3 ps after it in the ECO revision
+(top-eco-2). Its arrival at the fast corner has not been reported on its
+own. It lies among those of the top's ``clk`` registers in the base
+revision, 314.2 to 381.2 ps after the ``clk`` pin (top-closure-3).
+Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every
+output to drive 4 fF. The budgets are the same in both revisions.
 
-============================  ====================  ==============  ============
-Ports                         Edge                  Clock           Budget
-============================  ====================  ==============  ============
-``box_*``                     west                  ``clk``         400 ps
-``res_*``                     west                  ``clk``         450 ps
-``tuN_*``                     north, above slice N  ``clk``         550 ps
-``s_axi_*``                   south                 ``s_axi_aclk``  1,000 ps
-every port in shift mode      as above              100 MHz         2,000 ps
+============================  ====================  ==============  ============  =======
+Ports                         Edge                  Clock           Maximum       Minimum
+============================  ====================  ==============  ============  =======
+``box_*``                     west                  ``clk``         400 ps        0 ps
+``res_*``                     west                  ``clk``         450 ps        0 ps
+``tuN_*``                     north, above slice N  ``clk``         550 ps        0 ps
+``scan_in``, ``scan_out``     south                 ``clk``         400 ps        0 ps
+``s_axi_*``                   south                 ``s_axi_aclk``  1,000 ps      0 ps
+every port in shift mode      as above              100 MHz         2,000 ps      0 ps
 ``rst_n``, ``s_axi_aresetn``  south                 none            asynchronous
-============================  ====================  ==============  ============
+============================  ====================  ==============  ============  =======
 
 Hand-off
 --------

@@ -42,10 +42,9 @@ Clocks and resets
      - in, out
      - scan chains (32 through the slices, 8 in the top)
 
-Every AXI4-Lite port is timed against ``s_axi_aclk``. The divider that
-makes it is cleared only when both resets are asserted together, so a
-reset of either domain alone leaves ``s_axi_aclk`` running. The reset
-behaviour is given in `Resets`_.
+Every AXI4-Lite port is timed against ``s_axi_aclk``. It stops low during
+a joint reset and when the resets overlap as given in `Resets`_, and keeps
+running through any other reset.
 
 Box and result ports
 --------------------
@@ -218,8 +217,8 @@ Tile-update ports
 
 Port N serves slice N, which owns the blocks (bx, by) with
 {by[0], bx[0]} = N, where bx and by are the tile coordinates divided by 4.
-An update for another slice's block, or with another op, is accepted and
-dropped, and counted in ``DROP_COUNT``.
+An update for another slice's block, or with another op, is accepted at
+the port and dropped by its slice, which counts it in ``DROP_COUNT``.
 
 An update replaces the stored depth, so it can raise a tile's value as
 well as lower it, and every coarser level is recomputed exactly. Each
@@ -233,7 +232,9 @@ AXI4-Lite registers
 Addresses are byte addresses on 12 bits. Every register is 32 bits wide
 and must be accessed at an aligned address. An access to an unaligned or
 unmapped address, or a write to a read-only register, returns SLVERR and
-changes nothing. A read that returns SLVERR returns 0 as data.
+changes nothing. A read that returns SLVERR returns 0 as data. A read
+returns the register's value in the second ``clk`` cycle after its AR
+handshake.
 
 .. list-table::
    :header-rows: 1
@@ -382,26 +383,30 @@ results waiting at the result port              leave in order during and after 
 ==============================================  ==============================================================
 
 The clear starts writing only when every box accepted before it has been
-tested. The slices hold the verdicts of at most 32 boxes each until their
-results leave, so a clear that follows more descending boxes than that
-waits for ``res_ready``.
+tested. The block keeps the verdicts of at most 32 descending boxes of
+each slice until the boxes move to the output register of the result
+port, so a clear that follows more than 32 descending boxes of one slice
+can wait for ``res_ready``.
 
 ``CLEAR`` during a clear or a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The write completes with OKAY and is ignored. No second clear follows,
-and a core reset ends with a clear of its own.
+The write completes with OKAY. A ``CLEAR`` write is ignored when a clear
+or a core reset still holds the ready signals low in the first ``clk``
+cycle in which ``s_axi_bvalid`` is high for it, and starts a clear
+otherwise. A core reset ends with a clear of its own.
 
 Counter reads while counting
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A counter read returns the value of one ``clk`` cycle, so no event is
-lost or counted twice. It includes every event at least 2 ``clk`` cycles
-before the AR handshake and none later. The event is the port handshake
-for ``BOX_COUNT`` and ``UPDATE_COUNT`` and the result handshake for
-``CULL_COUNT`` and ``ERROR_COUNT``. ``DROP_COUNT`` counts in the slice, so
-it includes every dropped update whose ``tuN`` handshake was at least 20
-cycles before the AR handshake.
+The event is the port handshake for ``BOX_COUNT`` and ``UPDATE_COUNT``
+and the result handshake for ``CULL_COUNT`` and ``ERROR_COUNT``. A read
+of one of these counters includes every event up to and including its AR
+handshake and none after it. ``DROP_COUNT`` counts in the slice, so it
+includes every dropped update whose ``tuN`` handshake was at least 20
+cycles before the AR handshake. ``DROP_COUNT`` does not count updates
+that a clear discards at the ports. A counter read accepted at the
+``clk`` edge before the first edge of a core reset returns 0.
 
 ``CONTROL`` write against boxes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -428,10 +433,13 @@ A clear sets every level to 0xFFFF. It starts when ``CLEAR`` bit 0 is
 written with 1 or when the core reset is released. The block lowers
 ``box_ready`` and every ``tuN_ready``, discards the tile updates held at
 its ports, waits until every box already accepted has been tested, and
-writes every level in 256 cycles. The ready signals rise about 260
-cycles after the wait ends. STATUS.CLEARING reads 1 in every read
-accepted from the B handshake of the ``CLEAR`` write until the ready
-signals rise.
+writes every level in 256 cycles. After a ``CLEAR`` write that starts a
+clear, the ready signals rise no sooner than the 261st ``clk`` edge after
+``s_axi_bvalid`` rises for it, and no later than the 300th ``clk`` edge
+after the later of that edge and the result handshake of the last box
+accepted before the clear. STATUS.CLEARING reads 1 in every read
+accepted from the B handshake of the ``CLEAR`` write until two ``clk``
+edges before the ready signals rise.
 
 Resets
 ------
@@ -441,28 +449,36 @@ the assertion of a reset, every valid and ready output of its domain is
 low, before any clock edge, and no port accepts a transfer while the logic
 behind it is in reset or clearing.
 
-=======================  =================  ==============  =======================================================================
+=======================  =================  ==============  =========================================================================
 Reset                    Minimum length     ``s_axi_aclk``  Ready outputs rise
-=======================  =================  ==============  =======================================================================
-``rst_n`` alone          16 ``clk`` cycles  running         ``box_ready`` and ``tuN_ready`` about 262 ``clk`` cycles after release
+=======================  =================  ==============  =========================================================================
+``rst_n`` alone          16 ``clk`` cycles  running         ``box_ready`` and ``tuN_ready`` at the 262nd ``clk`` edge after release
 ``s_axi_aresetn`` alone  8 ``s_axi_aclk``   running         AXI4-Lite ready outputs at the second ``s_axi_aclk`` edge after release
 both                     16 ``clk`` cycles  stopped low     as for each alone, once ``s_axi_aclk`` has restarted
-=======================  =================  ==============  =======================================================================
+=======================  =================  ==============  =========================================================================
 
-During a core reset, boxes in flight are lost without a result, the
-counters are cleared at the first ``clk`` edge, STATUS.CORE_RESET reads 1
-and ``CLEAR`` writes are ignored. The AXI4-Lite port goes on working and
-``CONTROL`` keeps its value. After release the block clears before its
-ready outputs rise.
+During a core reset, boxes in flight are lost without a result and the
+counters are cleared at the first ``clk`` edge. STATUS.CORE_RESET reads 1
+from the assertion, STATUS.CLEARING and STATUS.QUEUE_EMPTY read 1 from
+the first ``clk`` edge, and ``CLEAR`` writes are ignored (see `CLEAR
+during a clear or a core reset`_). Unless the resets overlap as given
+below, the AXI4-Lite port goes on working and ``CONTROL`` keeps its
+value. After release the block clears before its ready outputs rise.
 
 During an AXI4-Lite reset, a transfer in progress is abandoned without a
-response and ``CONTROL`` returns to 0. ``s_axi_aclk`` keeps running, and
-core traffic and the counters are not disturbed.
+response and ``CONTROL`` returns to 0. A ``CLEAR`` write abandoned after
+its ``s_axi_bvalid`` has gone high still takes effect as a completed one
+does, and one abandoned earlier starts no clear. Core traffic and the
+counters are not disturbed.
 
 While both resets are low, ``s_axi_aclk`` is held low. It restarts at the
 third rising edge of ``clk`` after ``rst_n`` is released, whether
 ``s_axi_aresetn`` was released before or is still low, and a release of
-``s_axi_aresetn`` alone does not restart it. The AXI4-Lite port stays in
-reset until the second ``s_axi_aclk`` edge after ``s_axi_aresetn`` has been
-released and ``s_axi_aclk`` has restarted. A transfer offered in the first
-cycle after a reset ends waits until its ready output rises.
+``s_axi_aresetn`` alone does not restart it. A reset asserted while the
+other domain is still leaving its own reset (the core until the second
+``clk`` edge after ``rst_n`` is released, the AXI4-Lite port until its
+ready outputs rise) stops ``s_axi_aclk`` as a joint reset does. The
+AXI4-Lite port stays in reset until the second ``s_axi_aclk`` edge after
+``s_axi_aresetn`` has been released and ``s_axi_aclk`` has restarted,
+counting the edge at which it restarts as the first. A transfer offered
+in the first cycle after a reset ends waits until its ready output rises.

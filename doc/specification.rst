@@ -114,7 +114,7 @@ reaches the slice port within 31 cycles, because the one update ahead of
 it in the buffer is accepted within 15 cycles and the update itself at
 the slice's next phase, 16 cycles later. The 15-cycle bound follows, and
 the rest covers the box's two cycles from the box port to the coarse
-test. With the schedule below, the RTL meets the rule from 42 cycles.
+test. With the schedule below, the RTL meets the rule from 43 cycles.
 
 Tile updates to one slice take effect in acceptance order. A block query
 sees every update that its slice accepted before the query read the bank,
@@ -259,9 +259,9 @@ The sequencer then pulses ``clr_start`` to the slices, which write 0xFFFF
 to all 256 addresses of their banks and level 1, and meanwhile writes the
 64 level-2 words and sets the group maxima and levels 3 and 4. The ready
 signals rise once every slice's ``clr_busy`` has been seen high and then
-low, about 260 cycles after ``clr_start``. A slice leaves reset already
-clearing with ``tu_ready`` low, so its first phase cannot write stale
-data over the clear. Boxes accepted before the clear are tested against
+low, at the 260th ``clk`` edge after the one that raises ``clr_start``.
+A slice leaves reset already clearing with ``tu_ready`` low, so its first
+phase cannot write stale data over the clear. Boxes accepted before the clear are tested against
 the old levels and their results can leave during it.
 
 Floorplan
