@@ -75,6 +75,7 @@ ir-flat-1        f3af2fa  IR analysis     n/a     n/a       n/a    n/a          
 top-sources-1    32f0f69  IR analysis     n/a     n/a       n/a    n/a             n/a  n/a    top-sources-1.rst, feed points of the final grid; IR checks pass
 top-sources-1b   489173d  sign-off        +4.5    0         +10.0  n/a             0    n/r    top-sources-1.rst, hiz_top full run on round 5; open: ir (tool)
 top-sources-1c   489173d  sign-off        +3.2    0         +10.0  n/a             0    n/r    top-sources-1.rst, hiz_top_eco full run; open: ir (tool)
+ci-checks-1      5c3fd16  placement       n/a     n/a       n/a    n/a             n/a  n/r    ci-checks-1.rst, chain verdict and CI's coverage and mutants; reset check fails on netlists
 ===============  =======  ==============  ======  ========  =====  ==============  ===  =====  ==================================
 
 n/a: the stage does not have the figure. n/r: not recorded by that run.

@@ -102,7 +102,8 @@ global routes are the flow's estimates.
 | channels between slices | <= 12 um | 8.208 um (scripts/channel_width.tcl) | top-closure-5 | met |
 | routing layers | slice M1-M6, top M1-M7 | both routed without a violation within their layers (sign-off's routing check) | slice-closure-1, top-closure-5 | met |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels, in both revisions; sign-off's DRC runs the deck on a sample of windows (317 of 1,584 at the top) | slice-closure-1, top-closure-5, top-eco-3 | met on the windows drawn |
-| scan | every flop on a chain | shift simulated through each chain of the final netlists: slice 8 chains, top 40 chains with 10,918 flops, in both revisions | slice-route-5, top-closure-5, top-eco-3 | met |
+| scan shift | every flop on a chain; a shift through each chain of the final netlists | base revision: slice 8 chains with 1,854 flops, top 40 chains with 10,918 flops, pass (make scan-shift-slice, scan-shift-top); 1.0 GHz revision: the top's 40 chains passed in one run outside make, and `make scan-shift-eco` has not run | slice-closure-1, top-closure-5, top-eco-3 | met in the base revision; open in the 1.0 GHz revision (signoff/pending) |
+| four-state reset simulation | no control output unknown after reset (Icarus) | RTL passes, and the check fails on a copy without one ready register's reset; the synthesised netlists fail, `box_ready` unknown 262 cycles after release, from one sequencer flop whose reset synthesis folded into its own feedback; the final netlists of either revision not run | ci-checks-1 | missed on the netlists (signoff/pending) |
 | static IR drop | <= 3% per rail (2.0% slice, 1.0% top) | whole hierarchy in one analysis 5.71 mV on VDD and 5.07 mV on VSS (0.91% and 0.80% of 0.63 V), top's own cells 4.91 and 4.86 mV (0.78% and 0.77%) at the west queue macro (scripts/ir_flat.tcl); slice alone 0.71% (sign-off, feed points every 5.4 um); levels' sum 1.56% and 1.46% (scripts/ir_sum.py); sign-off's check reads 1.84% at slice 1's own node, a fault of the check (signoff/pending, tool:); ECO revision (359.6 mW) whole hierarchy 0.94% and 0.84%, top's own cells 0.80% and 0.79%, sum 1.62% and 1.51%, sign-off's check 1.87% | top-sources-1 (IR group alone on top-closure-5 and top-eco-3, with slice-closure-1 and slice-eco-1) | met by the project's checks; sign-off's item open as a fault of the check |
 | coverage | 90% of lines and branches | sign-off's coverage check passes | slice-closure-1 | met |
 | mutants | 85% of 30, 70% of 20 in control | sign-off's mutants check passes | slice-closure-1 | met |
@@ -184,6 +185,13 @@ Open, each listed in signoff/pending with its figure:
   second (runs/top-eco-3.rst) resizes two cells of that path, chosen on
   sign-off's extraction by flow/scripts/eco_sizing.tcl, and meets setup
   with +3.2 ps.
+- The four-state reset simulation (`make reset-xcheck`) passes on the
+  RTL and fails on the synthesised netlists: one flop of the sequencer,
+  whose reset synthesis folded into its own feedback, stays unknown in
+  four-state simulation and leaves `box_ready` unknown when the first
+  clear ends (runs/ci-checks-1.rst). It has not been run on the final
+  netlists of either revision, and `make scan-shift-eco` has not run on
+  the 1.0 GHz revision's final netlists.
 - Release 1.0 (commit bb7e954, section Release 1.0) is not signed off
   at the top. Sign-off's `--release` bars any open item, so it was run
   on the slice's two configurations only, where it passes
@@ -301,12 +309,12 @@ The test command, which CI runs through .ci/run:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on the top and
-`--only lock,design,bench` on the slice, the slice's flow through global
-placement with the floorplan and constraint checks
-(scripts/check_floorplan.tcl), a slice abstract from that database, the
-top's synthesis, and `signoff run --early` on the slice's placed database
-and on the top's synthesised netlist.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the
+top and on the slice, the slice's flow through global placement with the
+floorplan, scan-chain and constraint checks (scripts/check_floorplan.tcl),
+a slice abstract from that database, the top's synthesis, and `signoff
+run --early` on the slice's placed database and on the top's synthesised
+netlist.
 
 `make signoff` rebuilds both levels to GDS (from an empty build folder in
 a clean checkout; a run that stops resumes at the first stage whose
@@ -336,8 +344,10 @@ top against them (the second resizes the cells that
 flow/scripts/eco_sizing.tcl picks on sign-off's extraction of the
 first, `make top-eco-sizing`), the revision's hand-off views, sign-off
 of signoff/hiz_slice_eco.toml and signoff/hiz_top_eco.toml, `make
-eco-count` on each round and `make checks-eco` (the project's checks on
-the revision's layouts). The slice's round and sign-off took about 40
+eco-count` on each round, `make scan-shift-eco` (the shift through every
+chain of the revision's final netlists), `make reset-xcheck-eco` (the
+four-state reset simulation on them) and `make checks-eco` (the
+project's checks on the revision's layouts). The slice's round and sign-off took about 40
 minutes (slice-eco-1); the top's second round about 50 minutes to its
 GDS, and its full sign-off run 75 minutes at six jobs (top-eco-3). It
 has not been run as one command.
@@ -372,7 +382,8 @@ Other targets: `make slice-place`, `make slice-cts`, `make slice-grt`,
 `make slice-final`, `make slice-views`, `make top-place`, `make
 top-cts`, `make top-final`, `make slice-report`, `make top-report`,
 `make model`, and `make slice-check-bad`, which shows the floorplan
-check failing on a slice with one macro turned. The build folder is
+check failing on a slice with one macro turned, on one with a scan chain
+too few and on one with a flop off its chain. The build folder is
 build/.
 
 ## Layout of the repository
