@@ -40,9 +40,14 @@ stands for a configuration without the stitch hook::
         1854 scan flops are on no chain from a scan_in port
         0 chains, the specification gives 8
 
-The top's placed stage (``make top-check``) was not run with the new
-verdict, because no placed top existed on this machine during these
-runs.
+On the top's placed stage of signoff-clean-2 (``make top-check``),
+where resizing has already put buffers on some chains, the verdict
+passes with the top's own chains::
+
+   pass scan flops and chains (3502 of 3514 flops, 12 asynchronous without a scan twin, 8 chains from scan_in ports)
+
+The twelve asynchronous flops are the reset synchronisers, which have
+no scan twin.
 
 Coverage and mutants in CI
 --------------------------
