@@ -76,6 +76,7 @@ top-sources-1    32f0f69  IR analysis     n/a     n/a       n/a    n/a          
 top-sources-1b   489173d  sign-off        +4.5    0         +10.0  n/a             0    n/r    top-sources-1.rst, hiz_top full run on round 5; open: ir (tool)
 top-sources-1c   489173d  sign-off        +3.2    0         +10.0  n/a             0    n/r    top-sources-1.rst, hiz_top_eco full run; open: ir (tool)
 ci-checks-1      5c3fd16  placement       n/a     n/a       n/a    n/a             n/a  n/r    ci-checks-1.rst, chain verdict and CI's coverage and mutants; reset check fails on netlists
+clean-2          16e3a06  sign-off        +137.8  0         +17.3  n/a             0    2,558  signoff-clean-2.rst, hiz_slice of a new machine's clean build; pass
 ===============  =======  ==============  ======  ========  =====  ==============  ===  =====  ==================================
 
 n/a: the stage does not have the figure. n/r: not recorded by that run.
