@@ -102,7 +102,7 @@ global routes are the flow's estimates.
 | channels between slices | <= 12 um | 8.208 um (scripts/channel_width.tcl) | top-closure-5 | met |
 | routing layers | slice M1-M6, top M1-M7 | both routed without a violation within their layers (sign-off's routing check) | slice-closure-1, top-closure-5 | met |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels, in both revisions; sign-off's DRC runs the deck on a sample of windows (317 of 1,584 at the top) | slice-closure-1, top-closure-5, top-eco-3 | met on the windows drawn |
-| scan shift | every flop on a chain; a shift through each chain of the final netlists | base revision: slice 8 chains with 1,854 flops, top 40 chains with 10,918 flops, pass (make scan-shift-slice, scan-shift-top); 1.0 GHz revision: the top's 40 chains passed in one run outside make, and `make scan-shift-eco` has not run | slice-closure-1, top-closure-5, top-eco-3 | met in the base revision; open in the 1.0 GHz revision (signoff/pending) |
+| scan shift | every flop on a chain; a shift through each chain of the final netlists | base revision: slice 8 chains with 1,854 flops, top 40 chains with 10,918 flops, pass (make scan-shift-slice, scan-shift-top); 1.0 GHz revision: the slice's chains pass (make scan-shift-slice on its round), the top's 40 chains passed in one run outside make, and `make scan-shift-eco` has not run on the top | slice-closure-1, top-closure-5, top-eco-3, signoff-clean-2 | met in the base revision; open for the 1.0 GHz revision's top (signoff/pending) |
 | four-state reset simulation | no control output unknown after reset (Icarus) | RTL passes, and the check fails on a copy without one ready register's reset; the synthesised netlists fail, `box_ready` unknown 262 cycles after release, from one sequencer flop whose reset synthesis folded into its own feedback; the final netlists of either revision not run | ci-checks-1 | missed on the netlists (signoff/pending) |
 | static IR drop | <= 3% per rail (2.0% slice, 1.0% top) | whole hierarchy in one analysis 5.71 mV on VDD and 5.07 mV on VSS (0.91% and 0.80% of 0.63 V), top's own cells 4.91 and 4.86 mV (0.78% and 0.77%) at the west queue macro (scripts/ir_flat.tcl); slice alone 0.71% (sign-off, feed points every 5.4 um); levels' sum 1.56% and 1.46% (scripts/ir_sum.py); sign-off's check reads 1.84% at slice 1's own node, a fault of the check (signoff/pending, tool:); ECO revision (359.6 mW) whole hierarchy 0.94% and 0.84%, top's own cells 0.80% and 0.79%, sum 1.62% and 1.51%, sign-off's check 1.87% | top-sources-1 (IR group alone on top-closure-5 and top-eco-3, with slice-closure-1 and slice-eco-1) | met by the project's checks; sign-off's item open as a fault of the check |
 | coverage | 90% of lines and branches | sign-off's coverage check passes | slice-closure-1 | met |
@@ -207,10 +207,13 @@ Open, each listed in signoff/pending with its figure:
   at earlier commits, and round 4 stopped in routing (FLW-0946, 14
   violations): the router kept the end iteration of the round's first
   passes for the full pass after them. That is mended (c9a6657), and a
-  second clean run, in a clone of that commit, is rebuilding the
-  hierarchy for `make signoff` and then `make signoff-eco`. Whether a
-  clean build gives the top's recorded figures within the record's
-  tolerance is open.
+  second clean run, in a clone of that commit, did not finish before
+  the machine was laid anew. A third, at 16e3a06 on the new machine
+  (runs/signoff-clean-2.rst), rebuilt the slice, which signs off with
+  the record and every figure equal, and its 1.0 GHz round, which again
+  changes no instance; the top is still being rebuilt. Whether a clean
+  build gives the top's recorded figures within the record's tolerance
+  is open.
 
 Known weaknesses, not yet mended:
 
