@@ -53,10 +53,28 @@ synthesised against the slice's abstract from global placement, on
 which the four-state reset simulation fails (runs/ci-checks-1.rst). Its
 placement passes the floorplan check with its eight chains.
 
+Its closing rounds 1 to 3 start from the same figures and change the
+same instances as those of signoff-clean-1 (round 1: -154.1 ps setup at
+SS, -54.4 ps hold at FF, 356 slew misses, 538 instances; round 2:
+-30.5 ps, -4.1 ps, 75, 54; round 3: -84.4 ps, +9.5 ps, 26, 33). Round 4
+(start +1.6 ps, +7.2 ps, 19 slew misses, 4 instances changed) stopped in
+routing again at 12:57, although its full pass now has the router's 64
+iterations::
+
+   eco: routing pass 1 left 1 violations, and 5 of the start's own
+   eco: routing pass 1b left 1 violations, and 5 of the start's own
+   eco: routing pass 2 left 6 violations, and 0 of the start's own
+   [ERROR FLW-0946] eco: detailed routing left 6 violations
+
+``make signoff`` therefore ended with rc 2, and ``make signoff-eco``
+after it stopped at once, since sign-off's extraction of the slice that
+its slice round reads (build/signoff/hiz_slice/parasitics) had not been
+written. The cause of round 4's six violations was not read before the
+session ended.
+
 Not yet run
 -----------
 
-Everything of the top from its detailed routing on, when this record
-was written: the closing rounds, the hand-off views, sign-off of the
-top and the project's checks on its final layout, and ``make
-signoff-eco`` for the top.
+Everything of the top after round 4: round 5, the hand-off views,
+sign-off of the top and the project's checks on its final layout, and
+``make signoff-eco`` for the top.

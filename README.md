@@ -211,7 +211,9 @@ Open, each listed in signoff/pending with its figure:
   the machine was laid anew. A third, at 16e3a06 on the new machine
   (runs/signoff-clean-2.rst), rebuilt the slice, which signs off with
   the record and every figure equal, and its 1.0 GHz round, which again
-  changes no instance; the top is still being rebuilt. Whether a clean
+  changes no instance; the top's rounds 1 to 3 repeated those of the
+  first clean run, and round 4 again stopped in routing (FLW-0946, 6
+  violations), so this run has no top layout either. Whether a clean
   build gives the top's recorded figures within the record's tolerance
   is open.
 
