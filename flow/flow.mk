@@ -16,7 +16,7 @@ HIZ_SLICE_VIEWS := $(HIZ_BUILD)/hiz_slice/views
 HIZ_SLICE_LAYOUT := closure
 hiz_slice_final = $(HIZ_BUILD)/hiz_slice/results/asap7/hiz_slice/$(HIZ_SLICE_LAYOUT)
 
-# the top layout that is signed off: the third of the closing rounds on the routed top
+# the top layout that is signed off: the last of the five closing rounds on the routed top
 HIZ_TOP_LAYOUT := closure5
 hiz_top_final = $(HIZ_BUILD)/hiz_top/results/asap7/hiz_top/$(HIZ_TOP_LAYOUT)
 

@@ -308,16 +308,28 @@ proc eco_free_pins {route_log} {
 
 # a marker between nets that the round did not take up, supplies among them, is the start's own: the router finds
 # such markers on round 3's database with no net taken up at all, where sign-off's DRC passed
-# (runs/top-closure-4.rst). Once every wire is taken up, every marker counts.
+# (runs/top-closure-4.rst). Once every wire is taken up, a marker counts unless an earlier pass of the round had
+# it as the start's own, between the same nets at the same place, since the full passes of round 4 in
+# top-closure-4 and in a clean build made each of those again (runs/top-closure-6.rst).
 set eco_all_taken 0
+set eco_start_markers {}
+proc eco_marker_key {marker} {
+  string trim [regsub -all {\s+} $marker { }]
+}
 proc eco_marker_inherited {marker} {
-  if {$::eco_all_taken || ![regexp {srcs:([^\n]*)} $marker -> sources] || [string trim $sources] eq ""} {
+  if {$::eco_all_taken} {
+    return [expr {[eco_marker_key $marker] in $::eco_start_markers}]
+  }
+  if {![regexp {srcs:([^\n]*)} $marker -> sources] || [string trim $sources] eq ""} {
     return 0
   }
   foreach source [string trim $sources] {
     if {![regexp {^net:(.+)$} $source -> name] || [dict exists $::touched $name]} {
       return 0
     }
+  }
+  if {[eco_marker_key $marker] ni $::eco_start_markers} {
+    lappend ::eco_start_markers [eco_marker_key $marker]
   }
   return 1
 }

@@ -121,6 +121,33 @@ foreach library [[ord::get_db] getLibs] {
     lappend masters [$master getName]
   }
 }
+# free span of the row around a cell, between its neighbours
+proc hiz_free_span {inst} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set left 0
+  set right 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
+      set left [$row_box xMin]
+      set right [$row_box xMax]
+    }
+  }
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {$other eq $inst || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
+      continue
+    }
+    if {[$other_box xMax] <= [$box xMin]} {
+      set left [expr {max($left, [$other_box xMax])}]
+    } elseif {[$other_box xMin] >= [$box xMax]} {
+      set right [expr {min($right, [$other_box xMin])}]
+    }
+  }
+  expr {$right - $left}
+}
+
 set sized {}
 dict for {name net} $targets {
   set driver [hiz_driver $net]
@@ -143,9 +170,17 @@ dict for {name net} $targets {
     }
   }
   set goal [expr {$sizing_margin * [dict get $limits $name]}]
+  set span [hiz_free_span $inst]
   set chosen ""
   foreach candidate [lsort -real -index 0 $candidates] {
     set master_name [lindex $candidate 1]
+    # a size wider than the cell's gap is legalised away from its wires; round 4 of a clean build moved an
+    # AO21x2 two rows up, and its input net then met a supply via stack that no routing pass could clear
+    # (runs/top-closure-6.rst)
+    if {[[[ord::get_db] findMaster $master_name] getWidth] > $span} {
+      puts "slews: no room for $master_name at [$inst getName]"
+      continue
+    }
     set barred 0
     foreach pattern $::env(DONT_USE_CELLS) {
       if {[string match $pattern $master_name]} {
