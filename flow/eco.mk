@@ -72,7 +72,9 @@ slice-eco:
 # the changed nets (runs/top-closure-3.rst). Its slew repair again saw no wire on the nets that it made, so a fourth
 # round mends the last slew misses alone, sized on sign-off's extraction or buffered from estimates
 # (runs/top-closure-4.rst). That round gave two crossing nets twice the minimum width on M4 to M7, which the kit's
-# width table does not allow, so a fifth round routes them again at the allowed widths (runs/top-closure-5.rst)
+# width table does not allow, so a fifth round routes them again at the allowed widths (runs/top-closure-5.rst).
+# In a clean build, a net that round 4 did not change came out of it 1.9 ps over the slew limit, so the fifth
+# round mends slew as well (runs/top-closure-6.rst)
 TOP_CLOSURE_LIMIT ?= 8
 # a delay buffer beside its driver on the routed top, at the slow corner
 export HIZ_PAD_STAGE_ROUTED = 20
@@ -97,7 +99,7 @@ top_round_repairs_1 = clock strays design setup hold
 top_round_repairs_2 = design setup hold
 top_round_repairs_3 = crossings design setup hold
 top_round_repairs_4 = crossings slews
-top_round_repairs_5 = rules
+top_round_repairs_5 = rules slews
 top_round_route_1 = all
 top_round_route_2 = all
 top_round_route_3 = touched

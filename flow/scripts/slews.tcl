@@ -4,8 +4,9 @@
 # estimates of the other misses read them under the limit (runs/top-closure-4.rst). So a driver is first sized up
 # on sign-off's extraction, whose wire stays valid while the cell keeps its place. A net that no size mends is
 # repaired from placement estimates of every net, with a margin, with all other nets kept, so that nothing that
-# sign-off passed is buffered again; a net that this leaves as it was gets a buffer for its far loads. Nets across the slice row are kept by the crossings step and get the wide routing rule on
-# M4 to M7 instead (hiz_crossing_rule in eco.tcl), since a buffer on them would stand over a slice.
+# sign-off passed is buffered again; a net that this leaves as it was gets a buffer for its far loads, or halfway to
+# its one load. Nets across the slice row are kept by the crossings step and get the wide routing rule on M4 to M7
+# instead (hiz_crossing_rule in eco.tcl), since a buffer on them would stand over a slice.
 set block [ord::get_db_block]
 set margin 20
 set sizing_margin 0.95
@@ -272,10 +273,22 @@ dict for {name pins} $unmended {
       lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
     }
   }
-  if {[llength $loads] < 2} {
-    puts "slews: $name has one load and no repair, left as it is"
+  if {![llength $loads]} {
+    puts "slews: $name has no load and no repair, left as it is"
     continue
   }
+  set cell BUFx16f_ASAP7_75t_[lindex [eco_cell_kind [[[$driver getInst] getMaster] getName]] 2]
+
+  # a single load gets the buffer halfway along its wire, which halves the wire that each stage drives; round 5
+  # of a clean build met a 164 um net from a BUFx12f to one AO21 at 322 ps against 320 (runs/top-closure-6.rst)
+  if {[llength $loads] == 1} {
+    lassign [lindex $loads 0] distance iterm x y
+    set buffer [eco_insert_buffer $net [list $iterm] $cell "slew_split_[incr split]" \
+      [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]]
+    puts [format "slews: %s gets a %s (%s) halfway to its one load" $name $cell [$buffer getName]]
+    continue
+  }
+
   set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
   set x_sum 0
   set y_sum 0
@@ -283,7 +296,6 @@ dict for {name pins} $unmended {
     set x_sum [expr {$x_sum + [lindex $load 2]}]
     set y_sum [expr {$y_sum + [lindex $load 3]}]
   }
-  set cell BUFx16f_ASAP7_75t_[lindex [eco_cell_kind [[[$driver getInst] getMaster] getName]] 2]
   set buffer [eco_insert_buffer $net [lmap load $far {lindex $load 1}] $cell "slew_split_[incr split]" \
     [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]]
   puts [format "slews: %s gets a %s (%s) for %d of its %d loads" $name $cell [$buffer getName] [llength $far] [llength $loads]]
