@@ -252,9 +252,19 @@ foreach net $kept {
   $net setDoNotTouch 0
 }
 
+# split buffers of an earlier round keep their names
+proc hiz_split_name {} {
+  set block [ord::get_db_block]
+  incr ::split
+  while {[$block findInst slew_split_$::split] ne "NULL" || [$block findNet net_slew_split_$::split] ne "NULL"} {
+    incr ::split
+  }
+  return slew_split_$::split
+}
+
 # a net that repair left as it was: the far half of its loads gets the strongest buffer of the driver's threshold
 # voltage at their centre
-set split 0
+set ::split 0
 dict for {name pins} $unmended {
   set net [$block findNet $name]
   if {$net eq "NULL" || [hiz_net_pins $net] ne $pins} {
@@ -283,7 +293,7 @@ dict for {name pins} $unmended {
   # of a clean build met a 164 um net from a BUFx12f to one AO21 at 322 ps against 320 (runs/top-closure-6.rst)
   if {[llength $loads] == 1} {
     lassign [lindex $loads 0] distance iterm x y
-    set buffer [eco_insert_buffer $net [list $iterm] $cell "slew_split_[incr split]" \
+    set buffer [eco_insert_buffer $net [list $iterm] $cell [hiz_split_name] \
       [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]]
     puts [format "slews: %s gets a %s (%s) halfway to its one load" $name $cell [$buffer getName]]
     continue
@@ -296,7 +306,7 @@ dict for {name pins} $unmended {
     set x_sum [expr {$x_sum + [lindex $load 2]}]
     set y_sum [expr {$y_sum + [lindex $load 3]}]
   }
-  set buffer [eco_insert_buffer $net [lmap load $far {lindex $load 1}] $cell "slew_split_[incr split]" \
+  set buffer [eco_insert_buffer $net [lmap load $far {lindex $load 1}] $cell [hiz_split_name] \
     [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]]
   puts [format "slews: %s gets a %s (%s) for %d of its %d loads" $name $cell [$buffer getName] [llength $far] [llength $loads]]
 }
