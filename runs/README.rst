@@ -77,6 +77,9 @@ top-sources-1b   489173d  sign-off        +4.5    0         +10.0  n/a          
 top-sources-1c   489173d  sign-off        +3.2    0         +10.0  n/a             0    n/r    top-sources-1.rst, hiz_top_eco full run; open: ir (tool)
 ci-checks-1      5c3fd16  placement       n/a     n/a       n/a    n/a             n/a  n/r    ci-checks-1.rst, chain verdict and CI's coverage and mutants; reset check fails on netlists
 clean-2          16e3a06  sign-off        +137.8  0         +17.3  n/a             0    2,558  signoff-clean-2.rst, hiz_slice of a new machine's clean build; pass
+top-closure-6a   c1d64c8  final (ECO)     n/r     n/r       n/r    n/a             1    n/r    top-closure-6.rst, round 4 of a clean build again; stopped
+top-closure-6b   884fd46  sign-off        +2.2    0         +8.0   n/a             0    n/r    top-closure-6.rst, round 4 with the fit rule; 1 slew miss
+top-closure-6    52d7cee  sign-off        +2.5    0         +7.9   n/a             0    n/r    top-closure-6.rst, round 5 with slews; timing, slew, clocks
 ===============  =======  ==============  ======  ========  =====  ==============  ===  =====  ==================================
 
 n/a: the stage does not have the figure. n/r: not recorded by that run.
@@ -153,6 +156,12 @@ clean-1-top is the top's round 4 of that build: its slack is that
 of the round's start (sign-off's extraction of round 3 read in the
 round's session), and its DRC column the router's count when the full
 pass stopped.
+
+top-closure-6a, 6b and 6 are rounds 4 and 5 run again from round 3 of
+the clean build of signoff-clean-2, outside the stage stamps, with the
+command that ``make top-closure`` gives each round. Their DRC column is
+the router's count of markers on nets that the round took up; slack is
+that of sign-off's timing groups alone.
 
 signoff.csv holds the main figures of the last recorded sign-off run of
 each level; ``signoff run ... --record`` writes it.

@@ -56,7 +56,14 @@ below). Still open at the top:
   sign-off's extraction with +3.2 ps of setup slack and +10.0 ps of hold
   (a full sign-off run with the record, `SIGNOFF OPEN hiz_top_eco`, 30
   groups passed, open: ir; runs/top-eco-3.rst, scripts of commit
-  4c96518).
+  4c96518);
+- a top layout from the present scripts. In two clean builds round 4
+  stopped in routing, and the slew step and round 5 were mended for it
+  (runs/top-closure-6.rst, commits 884fd46 to 52d7cee). Probes of rounds
+  4 and 5 made with these scripts from a clean build's round 3 pass
+  sign-off's timing, slew and clock groups at 960 MHz (setup +2.5 ps,
+  hold +7.9 ps), and their two 1.0 GHz rounds at 1.0 GHz (+0.6 ps,
+  +10.1 ps). No full sign-off run has read a layout of these scripts.
 
 The IR group of those full runs read feed points written for the top's
 earlier grid, with M7 straps at 10.8 um, which fed only every other M7
@@ -102,8 +109,8 @@ global routes are the flow's estimates.
 | channels between slices | <= 12 um | 8.208 um (scripts/channel_width.tcl) | top-closure-5 | met |
 | routing layers | slice M1-M6, top M1-M7 | both routed without a violation within their layers (sign-off's routing check) | slice-closure-1, top-closure-5 | met |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels, in both revisions; sign-off's DRC runs the deck on a sample of windows (317 of 1,584 at the top) | slice-closure-1, top-closure-5, top-eco-3 | met on the windows drawn |
-| scan shift | every flop on a chain; a shift through each chain of the final netlists | base revision: slice 8 chains with 1,854 flops, top 40 chains with 10,918 flops, pass (make scan-shift-slice, scan-shift-top); 1.0 GHz revision: the slice's chains pass (make scan-shift-slice on its round), the top's 40 chains passed in one run outside make, and `make scan-shift-eco` has not run on the top | slice-closure-1, top-closure-5, top-eco-3, signoff-clean-2 | met in the base revision; open for the 1.0 GHz revision's top (signoff/pending) |
-| four-state reset simulation | no control output unknown after reset (Icarus) | RTL passes, and the check fails on a copy without one ready register's reset; the synthesised netlists fail, `box_ready` unknown 262 cycles after release, from one sequencer flop whose reset synthesis folded into its own feedback; the final netlists of either revision not run | ci-checks-1 | missed on the netlists (signoff/pending) |
+| scan shift | every flop on a chain; a shift through each chain of the final netlists | base revision: slice 8 chains with 1,854 flops, top 40 chains with 10,918 flops, pass (make scan-shift-slice, scan-shift-top); 1.0 GHz revision: the targets of `make scan-shift-eco` pass at both levels on a probe of its second round in a clean build, and the top's 40 chains passed on top-eco-3 in a run outside make | slice-closure-1, top-closure-5, top-eco-3, top-closure-6 | met in the base revision; open for the 1.0 GHz revision until `make signoff-eco` has built its final netlists (signoff/pending) |
+| four-state reset simulation | no control output unknown after reset (Icarus) | RTL passes, and the check fails on a copy without one ready register's reset; the synthesised netlists fail, `box_ready` unknown 262 cycles after release, from one sequencer flop whose reset synthesis folded into its own feedback; the routed netlists of probes of the base revision's last round and the 1.0 GHz revision's second round in a clean build fail at the same cycle | ci-checks-1, top-closure-6 | missed on the netlists (signoff/pending) |
 | static IR drop | <= 3% per rail (2.0% slice, 1.0% top) | whole hierarchy in one analysis 5.71 mV on VDD and 5.07 mV on VSS (0.91% and 0.80% of 0.63 V), top's own cells 4.91 and 4.86 mV (0.78% and 0.77%) at the west queue macro (scripts/ir_flat.tcl); slice alone 0.71% (sign-off, feed points every 5.4 um); levels' sum 1.56% and 1.46% (scripts/ir_sum.py); sign-off's check reads 1.84% at slice 1's own node, a fault of the check (signoff/pending, tool:); ECO revision (359.6 mW) whole hierarchy 0.94% and 0.84%, top's own cells 0.80% and 0.79%, sum 1.62% and 1.51%, sign-off's check 1.87% | top-sources-1 (IR group alone on top-closure-5 and top-eco-3, with slice-closure-1 and slice-eco-1) | met by the project's checks; sign-off's item open as a fault of the check |
 | coverage | 90% of lines and branches | sign-off's coverage check passes | slice-closure-1 | met |
 | mutants | 85% of 30, 70% of 20 in control | sign-off's mutants check passes | slice-closure-1 | met |
@@ -189,9 +196,11 @@ Open, each listed in signoff/pending with its figure:
   RTL and fails on the synthesised netlists: one flop of the sequencer,
   whose reset synthesis folded into its own feedback, stays unknown in
   four-state simulation and leaves `box_ready` unknown when the first
-  clear ends (runs/ci-checks-1.rst). It has not been run on the final
-  netlists of either revision, and `make scan-shift-eco` has not run on
-  the 1.0 GHz revision's final netlists.
+  clear ends (runs/ci-checks-1.rst). Probes of both revisions' last
+  rounds in a clean build fail at the same cycle (runs/top-closure-6.rst),
+  since no round changes logic. On the 1.0 GHz probe the targets of
+  `make scan-shift-eco` pass at both levels. Neither check has run on
+  the final netlists of a completed `make signoff` and `make signoff-eco`.
 - Release 1.0 (commit bb7e954, section Release 1.0) is not signed off
   at the top. Sign-off's `--release` bars any open item, so it was run
   on the slice's two configurations only, where it passes
@@ -213,9 +222,20 @@ Open, each listed in signoff/pending with its figure:
   the record and every figure equal, and its 1.0 GHz round, which again
   changes no instance; the top's rounds 1 to 3 repeated those of the
   first clean run, and round 4 again stopped in routing (FLW-0946, 6
-  violations), so this run has no top layout either. Whether a clean
-  build gives the top's recorded figures within the record's tolerance
-  is open.
+  violations), so this run has no top layout either. The cause was a
+  slew resize that did not fit beside its cell: legalisation moved the
+  cell two rows, and one of its nets then met a supply via stack that
+  no routing pass could clear. The slew step now keeps a size only
+  where it fits, and round 5 mends slew as well (runs/top-closure-6.rst).
+  Rounds 4 and 5 run again from that build's round 3 with these scripts
+  route with no marker of their own, and sign-off's timing, slew and
+  clock groups pass on round 5 (setup +2.5 ps, hold +7.9 ps), but only as
+  probes outside the stage stamps. A fourth clean run, at 52d7cee, had
+  to redo the slice's round and the whole top, since these scripts are
+  stage inputs of both, and it had not reached the top's closing rounds
+  by the end of the session. Whether a clean build gives the top's
+  recorded figures within the record's tolerance is open; the probes
+  read setup 2.0 ps under top-closure-5.
 
 Known weaknesses, not yet mended:
 
@@ -254,9 +274,11 @@ Known weaknesses, not yet mended:
 - The router reports markers on the top's routed database with no net
   taken up (37 at the first iteration on round 3), where sign-off's DRC
   passes; four of them, clock-tree wires against VDD rails in the strip,
-  no reroute clears. The routing gate of a round lets such markers
-  stand when no net of the round is among their sources
-  (runs/top-closure-4.rst).
+  no reroute clears (five in the clean builds). The routing gate of a
+  round lets such markers stand when no net of the round is among their
+  sources, or when an earlier pass of the round had them between the
+  same nets at the same place (runs/top-closure-4.rst,
+  runs/top-closure-6.rst).
 - The hand-off SDC of the top is written in an OpenROAD session that
   reads the flow's SPEF, whose divider is '/'. Five nets of the AXI
   clock's delay buffers have '/' in their names there and get no
