@@ -80,6 +80,8 @@ clean-2          16e3a06  sign-off        +137.8  0         +17.3  n/a          
 top-closure-6a   c1d64c8  final (ECO)     n/r     n/r       n/r    n/a             1    n/r    top-closure-6.rst, round 4 of a clean build again; stopped
 top-closure-6b   884fd46  sign-off        +2.2    0         +8.0   n/a             0    n/r    top-closure-6.rst, round 4 with the fit rule; 1 slew miss
 top-closure-6    52d7cee  sign-off        +2.5    0         +7.9   n/a             0    n/r    top-closure-6.rst, round 5 with slews; timing, slew, clocks
+top-closure-6c   52d7cee  sign-off        +2.5    0         +7.9   n/a             0    4,402  top-closure-6.rst, full run on round 5; open: ir (tool), rebuilt
+top-closure-6d   52d7cee  sign-off        +0.6    0         +10.1  n/a             0    4,421  top-closure-6.rst, 1.0 GHz rounds on it; no slice run, power void
 ===============  =======  ==============  ======  ========  =====  ==============  ===  =====  ==================================
 
 n/a: the stage does not have the figure. n/r: not recorded by that run.
@@ -161,7 +163,9 @@ top-closure-6a, 6b and 6 are rounds 4 and 5 run again from round 3 of
 the clean build of signoff-clean-2, outside the stage stamps, with the
 command that ``make top-closure`` gives each round. Their DRC column is
 the router's count of markers on nets that the round took up; slack is
-that of sign-off's timing groups alone.
+that of sign-off's timing groups alone. top-closure-6c and 6d are full
+sign-off runs on round 5 and on the second 1.0 GHz round made from it;
+their DRC column is sign-off's DRC group.
 
 signoff.csv holds the main figures of the last recorded sign-off run of
 each level; ``signoff run ... --record`` writes it.

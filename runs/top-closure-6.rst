@@ -130,8 +130,8 @@ Project checks on closure5r
   sequencer whose reset synthesis folded into its feedback
   (runs/ci-checks-1.rst) is in every later netlist, since no round
   changes logic.
-- The flat clock-tree, timing and IR checks of ``make checks``, the
-  hand-off views and a full sign-off run were not run on these probes.
+- The flat clock-tree, timing and IR checks of ``make checks`` and the
+  hand-off views were not run on these probes.
 
 1.0 GHz revision on closure5r
 -----------------------------
@@ -167,6 +167,37 @@ rounds. On eco2r with the slice's eco1:
   cycle as on the base revision, ``box_ready`` unknown 262 cycles after
   release.
 
+Full sign-off runs on the probes
+--------------------------------
+
+``signoff run signoff/hiz_top.toml -D layout=closure5r -j 4`` (60
+minutes) passes 29 groups, the record among them (22 of 22 figures
+within its tolerance of top-closure-5's), DRC on its 317 windows, LVS,
+routing, slack, electrical and clocks::
+
+   SIGNOFF FAIL hiz_top (not signed off): 29 passed; failed: rebuilt; open: ir; not applicable: frozen, antenna, faults
+
+``rebuilt`` fails because no hand-off views were written from a probe
+(no file build/handoff/base/hiz_top_*.sdc), and IR is the open tool row
+(1.84% on VDD at slice 1's node, as on top-closure-5).
+
+``signoff run signoff/hiz_top_eco.toml -D round=eco2r -j 4`` (61
+minutes) passes 27 groups, DRC, LVS, slack, electrical and clocks among
+them::
+
+   SIGNOFF FAIL hiz_top_eco (not signed off): 27 passed; failed: frozen, rebuilt, levels, goals, record; not applicable: antenna, faults
+
+``frozen`` has no start database under the name closure5, ``rebuilt``
+no hand-off views, and ``goals`` no changed-share figure, since those
+come from ``make signoff-eco`` and not from a probe. ``levels`` fails
+because no sign-off run of the slice's 1.0 GHz revision has judged its
+GDS in this build folder, and the slices then drew no power in the run:
+its IR input gives each slice 0.0 W (0.0799 W in the run on closure5r),
+its power reads 35.2 mW against the recorded 359.6, and its IR group
+passes at 0.72%. Those three figures of the 1.0 GHz probe do not stand,
+and the pending row of its IR item stays; ``make signoff-eco`` runs the
+slice's sign-off before the top's.
+
 Not run
 -------
 
@@ -178,6 +209,6 @@ still match stand) redid the slice's closing round, which gave the same
 netlist, DEF and views as before, and the top from synthesis, whose
 synthesised netlist equals the earlier one but for source paths and
 whose routed netlist and DEF equal those of signoff-clean-2 byte for
-byte. It was in the top's closing round 1 when this record was written. No full sign-off run, and
-neither the project's flat checks nor the hand-off views, have run on
+byte. It was in the top's closing round 1 when this record was written.
+Neither the project's flat checks nor the hand-off views have run on
 closure5r or eco2r.

@@ -63,7 +63,11 @@ below). Still open at the top:
   4 and 5 made with these scripts from a clean build's round 3 pass
   sign-off's timing, slew and clock groups at 960 MHz (setup +2.5 ps,
   hold +7.9 ps), and their two 1.0 GHz rounds at 1.0 GHz (+0.6 ps,
-  +10.1 ps). No full sign-off run has read a layout of these scripts.
+  +10.1 ps). A full sign-off run on the probe of round 5 passes every
+  group, the record among them, but `rebuilt` (no hand-off views were
+  written from a probe) and the IR tool row; the one on the 1.0 GHz
+  probe also lacks a sign-off run of the slice's 1.0 GHz revision in its
+  build folder, so its power, IR and levels figures do not stand.
 
 The IR group of those full runs read feed points written for the top's
 earlier grid, with M7 straps at 10.8 um, which fed only every other M7
