@@ -231,15 +231,14 @@ Open, each listed in signoff/pending with its figure:
   cell two rows, and one of its nets then met a supply via stack that
   no routing pass could clear. The slew step now keeps a size only
   where it fits, and round 5 mends slew as well (runs/top-closure-6.rst).
-  Rounds 4 and 5 run again from that build's round 3 with these scripts
-  route with no marker of their own, and sign-off's timing, slew and
-  clock groups pass on round 5 (setup +2.5 ps, hold +7.9 ps), but only as
-  probes outside the stage stamps. A fourth clean run, at 52d7cee, had
-  to redo the slice's round and the whole top, since these scripts are
-  stage inputs of both, and it had not reached the top's closing rounds
-  by the end of the session. Whether a clean build gives the top's
-  recorded figures within the record's tolerance is open; the probes
-  read setup 2.0 ps under top-closure-5.
+  Rounds 4 and 5, run again from that build's round 3 with these
+  scripts, route with no marker of their own, and sign-off passes on round 5 in
+  every group but `rebuilt` and the IR tool row, the record among them,
+  but only as probes outside the stage stamps. A fourth clean run, at
+  52d7cee, had to redo the slice's round and the whole top, since these
+  scripts are stage inputs of both; it gave the earlier databases byte
+  for byte through round 3 and routed round 4 as the probe did, and has
+  not yet finished.
 
 Known weaknesses, not yet mended:
 
