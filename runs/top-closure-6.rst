@@ -210,9 +210,9 @@ netlist, DEF and views as before, and the top from synthesis, whose
 synthesised netlist equals the earlier one but for source paths and
 whose routed netlist and DEF equal those of signoff-clean-2 byte for
 byte. Its rounds 1 to 3 gave the netlists and DEFs of signoff-clean-2
-byte for byte, and its round 4 repeated the probe: the same ``no room``
-line, the same four changed instances, and routing pass 1 with no marker
-of its own and the start's five. It was finishing round 4 when this
-record was written, and stops there for now; it resumes at its first
-stale stamp. Neither the project's flat checks nor the hand-off views
+byte for byte, and its round 4 gave the netlist and DEF of closure4q
+byte for byte (the same ``no room`` line, four changed instances, and
+routing pass 1 with no marker of its own and the start's five). It was
+in round 5 when this record was written; it resumes at its first stale
+stamp. Neither the project's flat checks nor the hand-off views
 have run on closure5r or eco2r.

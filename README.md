@@ -237,8 +237,8 @@ Open, each listed in signoff/pending with its figure:
   but only as probes outside the stage stamps. A fourth clean run, at
   52d7cee, had to redo the slice's round and the whole top, since these
   scripts are stage inputs of both; it gave the earlier databases byte
-  for byte through round 3 and routed round 4 as the probe did, and has
-  not yet finished.
+  for byte through round 3 and the probe's round 4 byte for byte, and
+  has not yet finished.
 
 Known weaknesses, not yet mended:
 
