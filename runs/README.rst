@@ -82,6 +82,10 @@ top-closure-6b   884fd46  sign-off        +2.2    0         +8.0   n/a          
 top-closure-6    52d7cee  sign-off        +2.5    0         +7.9   n/a             0    n/r    top-closure-6.rst, round 5 with slews; timing, slew, clocks
 top-closure-6c   52d7cee  sign-off        +2.5    0         +7.9   n/a             0    4,402  top-closure-6.rst, full run on round 5; open: ir (tool), rebuilt
 top-closure-6d   52d7cee  sign-off        +0.6    0         +10.1  n/a             0    4,421  top-closure-6.rst, 1.0 GHz rounds on it; no slice run, power void
+clean-3-top      52d7cee  sign-off        +2.5    0         +7.9   n/a             0    4,402  signoff-clean-3.rst, make signoff; failed: rebuilt (old views), open: ir (tool)
+clean-3-eco      52d7cee  sign-off        +0.6    0         +10.1  n/a             0    4,421  signoff-clean-3.rst, make signoff-eco; failed: record (share), open: ir (tool)
+clean-3-rec      52d7cee  sign-off        +2.5    0         +7.9   n/a             0    4,402  signoff-clean-3.rst, hiz_top --record; open: ir (tool)
+clean-3-rec-eco  52d7cee  sign-off        +0.6    0         +10.1  n/a             0    4,421  signoff-clean-3.rst, hiz_top_eco --record; open: ir (tool)
 ===============  =======  ==============  ======  ========  =====  ==============  ===  =====  ==================================
 
 n/a: the stage does not have the figure. n/r: not recorded by that run.
@@ -166,6 +170,13 @@ the router's count of markers on nets that the round took up; slack is
 that of sign-off's timing groups alone. top-closure-6c and 6d are full
 sign-off runs on round 5 and on the second 1.0 GHz round made from it;
 their DRC column is sign-off's DRC group.
+
+clean-3-top and clean-3-eco are the sign-off runs of ``make signoff``
+and ``make signoff-eco`` on the top's layouts of a clean build at
+52d7cee, which equal the probes of top-closure-6 byte for byte, and
+clean-3-rec and clean-3-rec-eco the full runs with ``--record`` on the
+same layouts after the views were renewed; their DRC column is
+sign-off's DRC group.
 
 signoff.csv holds the main figures of the last recorded sign-off run of
 each level; ``signoff run ... --record`` writes it.
