@@ -148,12 +148,10 @@ The budgets are external delays, each with a maximum and a minimum. The
 budget is referred to the mean clock arrival of the top's registers,
 which the constraints take as the clock pin of the register nearest that
 mean and the hand-off SDC names as the reference pin of each delay. At
-the slow corner that pin is clocked 520.7 ps after the ``clk`` pin on
-sign-off's setup paths, which carry the 5% late derate, in the base
-revision (top-closure-5) and 521.3 ps after it in the ECO revision
-(top-eco-2). Its arrival at the fast corner has not been reported on its
-own. It lies among those of the top's ``clk`` registers in the base
-revision, 314.2 to 381.2 ps after the ``clk`` pin (top-closure-3).
+the slow corner that pin is clocked 520.7 ps after the ``clk`` pin in
+the base revision and 520.8 ps in the ECO revision, on sign-off's setup
+paths, which carry the 5% late derate (runs/signoff-clean-3.rst). Its
+arrival at the fast corner has not been reported on its own.
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every
 output to drive 4 fF. The budgets are the same in both revisions.
 
@@ -226,25 +224,19 @@ on-chip variation, in both revisions
 and hold in both modes at both corners in both revisions, but is not
 signed off in either, since sign-off's IR item stays open as a fault of
 the check; its open items and their figures are in signoff/pending and
-the README. On the top's base-revision layout, round
-3 of the closing rounds (runs/top-closure-3.rst), the clock reaches the
-sinks of the hierarchy 474.3 to 552.0 ps after the ``clk`` pin at the
-slow corner and 297.8 to 385.1 ps after it at the fast corner, in both
-modes, a skew of 77.7 ps and 87.2 ps. The AXI
-registers, and so the launch of the ``s_axi_*`` outputs, are clocked
-298 to 302 ps after ``clk`` at the fast corner and 514 to 518 ps at the
-slow corner. Round 4 (runs/top-closure-4.rst) changes no clock cell, and
-the flat clock check reads the same insertion delay on it, with 87.3 ps
-of skew at the fast corner. Round 5 (runs/top-closure-5.rst), the base
-revision's final layout, routes two signal nets again and changes no
-instance; sign-off's clocks check passes on it.
+the README. The layouts are those that ``make signoff`` and ``make
+signoff-eco`` build (runs/signoff-clean-3.rst). On the top's base
+revision, the fifth of its closing rounds, the clock reaches the sinks
+of the hierarchy 473.2 to 551.4 ps after the ``clk`` pin at the slow
+corner and 297.6 to 385.1 ps after it at the fast corner, in both
+modes, a skew of 78.2 ps and 87.5 ps (scripts/clock_tree.tcl). The top
+keeps +2.5 ps of setup slack at the slow corner and +7.9 ps of hold at
+the fast corner on sign-off's extraction.
 
-The top's ECO revision is two timing ECO rounds on round 5
-(runs/top-eco-2.rst, runs/top-eco-3.rst), which change 763 and then 2
-instances and no clock cell. On it the clock reaches the sinks of the
-hierarchy 474.2 to 552.1 ps after the ``clk`` pin at the slow corner and
-298.1 to 384.7 ps after it at the fast corner, a skew of 77.9 ps and
-86.6 ps (scripts/clock_tree.tcl, both modes). At 1.0 GHz the top keeps
-+3.2 ps of setup slack at the slow corner, on the input path from
-``tu0_data`` to the tile-update buffer of slice 0, and +10.0 ps of hold
-at the fast corner, on sign-off's extraction.
+The top's ECO revision is two timing ECO rounds on the base revision,
+which change 780 and then 2 instances. On it the
+clock reaches the sinks 473.1 to 551.4 ps after the ``clk`` pin at the
+slow corner and 297.7 to 385.1 ps after it at the fast corner, a skew of
+78.3 ps and 87.4 ps. At 1.0 GHz the top keeps
++0.6 ps of setup slack at the slow corner and +10.1 ps of hold at the
+fast corner on sign-off's extraction.
