@@ -59,7 +59,7 @@ foreach index {0 1 2 3} {
 }
 
 # clock at the south-west corner, where the engine's clock spine ends
-place_pin -pin_name clk -layer M5 -location {2.0 0} -pin_size {0.048 0.192} -force_to_die_boundary
+place_pin -pin_name clk -layer M5 -location {2.0 0} -pin_size {0.024 0.192} -force_to_die_boundary
 
 # register port and resets on the south edge under the top region
 set pitch 0.432
