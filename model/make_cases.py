@@ -431,6 +431,35 @@ def single_bit_steps(cases, raised):
     return raised
 
 
+def tied_maxima(cases, raised):
+    """Two or more tiles of one block at its maximum and the rest at the
+    floor, the tie once inside one group of four tiles and once between the
+    maxima of two groups, so that each compare of the max-of-16 tree is
+    taken at equality. A tile at 0xFFFF in the same group keeps the coarser
+    levels from deciding, and the region test sees the block maximum."""
+    cell = 12
+    base = dict(raised)
+    regions = []
+    for port in range(4):
+        group = group_of_cell(cell, port)
+        regions.append(region_of_group(group, 0))
+        base[tile_in(region_of_group(group, 3), port, 0, 0)] = 0xFFFF
+    pairs = [(first, second) for first in range(4) for second in range(first + 1, 4)]
+    patterns = [(4 * (index % 4) + first, 4 * (index % 4) + second) for index, (first, second) in enumerate(pairs)]
+    patterns += [(4 * first + index % 4, 4 * second + (index + 1) % 4) for index, (first, second) in enumerate(pairs)]
+    patterns += [(8, 9, 10), (12, 13, 14, 15), (0, 5, 10, 15)]
+    for index, positions in enumerate(patterns):
+        tiles = dict(base)
+        for port, region in enumerate(regions):
+            for position in positions:
+                tiles[tile_in(region, port, port, position)] = 0x2400 + 0x111 * index
+        raised = cases.overlay(raised, tiles)
+        cases.settle()
+        for region in regions:
+            cases.boundary(*region_area(region), REGION_TEST)
+    return raised
+
+
 def window_merges(cases):
     """Three updates back to back at every port, two tiles and then the
     whole block, so that the block write merges in the last cycle of the
@@ -469,6 +498,7 @@ def boundaries(cases):
     raised = neighbour_updates(cases, {})
     raised = unchanged_region(cases, raised)
     raised = single_bit_steps(cases, raised)
+    raised = tied_maxima(cases, raised)
     window_merges(cases)
     for layout in range(len(CHAINS)):
         raised, probes = chain_layout(cases, raised, layout)
