@@ -74,8 +74,8 @@ slice-final: slice-route
 slice-check:
 	$(call hiz_run,hiz_slice,$(HIZ_ROOT)/scripts/check_floorplan.tcl,check_floorplan) HIZ_STAGE=$(or $(HIZ_STAGE),3_place)
 
-# the checker must reject a slice whose first bank macro is turned, one with a chain too few and one with a flop
-# off its chain, each on the verdict that the break concerns
+# the checker must reject a slice whose first bank macro is turned, one with a chain too few, one with a flop
+# off its chain and one with a clock pin two tracks wide, each on the verdict that the break concerns
 hiz_check_fails = ! $(call hiz_run,hiz_slice,$(HIZ_ROOT)/scripts/check_floorplan.tcl,check_floorplan_bad) HIZ_STAGE=$(1) \
   > $(HIZ_BUILD)/hiz_slice/check_bad.txt; status=$$?; cat $(HIZ_BUILD)/hiz_slice/check_bad.txt; \
   test $$status -eq 0 && grep -q '^FAIL $(2)' $(HIZ_BUILD)/hiz_slice/check_bad.txt
@@ -89,6 +89,8 @@ slice-check-bad:
 	done
 	$(call hiz_check_fails,3_3_place_gp_scan_join,scan flops and chains)
 	$(call hiz_check_fails,3_3_place_gp_scan_off,scan flops and chains)
+	$(call hiz_run,hiz_slice,$(HIZ_ROOT)/flow/scripts/widen_pin.tcl,widen_pin) HIZ_STAGE=3_3_place_gp
+	$(call hiz_check_fails,3_3_place_gp_pin_wide,pin widths)
 
 # landing check: synthesis to global placement, then the floorplan and constraint checks in both modes
 slice-ci: slice-gp

@@ -288,6 +288,30 @@ if {$design eq "hiz_top"} {
 }
 verdict pins "pin sides" $problems
 
+# pin widths: across its routing direction a pin shape on M4 to M7 is an odd multiple of the layer's minimum
+# width, as the kit's rules M4.W.3 to M7.W.3 ask, since sign-off's DRC samples windows and may miss a die corner
+set problems {}
+set checked 0
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      set layer [$shape getTechLayer]
+      if {[$layer getName] ni {M4 M5 M6 M7}} continue
+      incr checked
+      set across [expr {[$layer getDirection] eq "HORIZONTAL" ? [$shape getDY] : [$shape getDX]}]
+      set minimum [$layer getMinWidth]
+      if {$across % $minimum || ($across / $minimum) % 2 == 0} {
+        lappend problems [format "%s is %.3f um wide on %s at (%.3f, %.3f), not an odd multiple of %.3f um" \
+          [$bterm getName] [microns $across] [$layer getName] [microns [$shape xMin]] [microns [$shape yMin]] [microns $minimum]]
+      }
+    }
+  }
+}
+if {!$checked} {
+  lappend problems "no pin shape on M4 to M7"
+}
+verdict pin_widths "pin widths" $problems "($checked shapes on M4 to M7)"
+
 # macro arrangement
 set problems {}
 if {$design eq "hiz_slice"} {
