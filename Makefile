@@ -70,11 +70,11 @@ signoff-top:
 	signoff run signoff/hiz_top.toml -j $(JOBS) --out build/signoff/hiz_top
 
 signoff: signoff-layout
-	failures=0; \
+	failed=""; \
 	for step in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$step RESET_XCHECK_STAGE=6_final || { echo "make signoff: $$step failed"; failures=$$((failures + 1)); }; \
+	  $(MAKE) --no-print-directory $$step RESET_XCHECK_STAGE=6_final || { echo "make signoff: $$step failed"; failed="$$failed $$step"; }; \
 	done; \
-	test $$failures -eq 0
+	test -z "$$failed" || { echo "make signoff: failed steps:$$failed (misses that stay open are listed in signoff/pending)"; exit 1; }
 
 # the 1.0 GHz revision, on the layouts of make signoff: the slice's round reaches the top through its views and GDS
 ECO_SIGNOFF_CHECKS := signoff-slice-eco signoff-top-eco eco-count-slice eco-count-top scan-shift-eco reset-xcheck-eco checks-eco
@@ -136,12 +136,12 @@ checks-eco:
 	test $$failures -eq 0
 
 signoff-eco: signoff-eco-layout
-	failures=0; \
+	failed=""; \
 	for step in $(ECO_SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$step || { echo "make signoff-eco: $$step failed"; failures=$$((failures + 1)); }; \
+	  $(MAKE) --no-print-directory $$step || { echo "make signoff-eco: $$step failed"; failed="$$failed $$step"; }; \
 	done; \
-	$(MAKE) --no-print-directory handoff-spef HANDOFF_REVISION=eco ECO_VARIANT=eco1 ECO_TOP_VARIANT=eco2 || failures=$$((failures + 1)); \
-	test $$failures -eq 0
+	$(MAKE) --no-print-directory handoff-spef HANDOFF_REVISION=eco ECO_VARIANT=eco1 ECO_TOP_VARIANT=eco2 || failed="$$failed handoff-spef"; \
+	test -z "$$failed" || { echo "make signoff-eco: failed steps:$$failed (misses that stay open are listed in signoff/pending)"; exit 1; }
 
 clean:
 	rm -rf build/*

@@ -117,7 +117,19 @@ foreach line [split $text "\n"] {
     continue
   }
   set pin [get_pins -quiet $name]
-  set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+
+    # an output pin on no net drives nothing
+    if {$net eq "NULL" || ![llength $net]} {
+      continue
+    }
+  } else {
+    set net [get_nets -quiet $name]
+    if {![llength $net]} {
+      error "unannotated driver $name is neither a pin nor a net"
+    }
+  }
   set connected [llength [get_pins -quiet -of_objects $net]]
   if {$connected > ([llength $pin] ? 1 : 0)} {
     lappend missing $name
