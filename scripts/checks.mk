@@ -52,7 +52,7 @@ hiz_expect_failure = status=$$?; grep -E '^(FAIL|pass|Error)' $(1); \
 
 .PHONY: checks checks-bad check-views slvt-share slvt-share-bad utilization utilization-bad \
   channel-width channel-width-bad clock-tree clock-tree-bad flat-timing flat-timing-bad spef-ground-bad ir-sum ir-sum-bad ir-sum-own-bad \
-  ir-flat ir-flat-bad
+  ir-flat ir-flat-bad short-edges-bad
 
 checks:
 	failures=0; \
@@ -61,7 +61,8 @@ checks:
 	done; \
 	test $$failures -eq 0
 
-checks-bad: slvt-share-bad utilization-bad channel-width-bad clock-tree-bad flat-timing-bad spef-ground-bad ir-sum-bad ir-sum-own-bad ir-flat-bad
+checks-bad: slvt-share-bad utilization-bad channel-width-bad clock-tree-bad flat-timing-bad spef-ground-bad ir-sum-bad ir-sum-own-bad ir-flat-bad \
+  short-edges-bad
 
 # netlists and estimated parasitics of a stage before routing, in place of the final ones
 check-views:
@@ -191,3 +192,11 @@ ir-sum-own-bad:
 	python3 $(HIZ_ROOT)/scripts/ir_sum.py --slice $(CHECK_SLICE_REPORT) --top $(CHECK_TOP_REPORT) \
 	  --top-voltages $(HIZ_CHECKS)/bad/ir > $(HIZ_CHECKS)/bad/ir_sum_own.out 2>&1; \
 	  $(call hiz_expect_failure,$(HIZ_CHECKS)/bad/ir_sum_own.out,^FAIL VDD hiz_top)
+
+# sign-off's own deck for the spacing at short edges, on a case with one gap below each rule
+short-edges-bad:
+	mkdir -p $(HIZ_CHECKS)/bad
+	python3 scripts/short_edges_case.py write $(HIZ_CHECKS)/bad/short_edges.gds
+	klayout -b -r signoff/decks/short_edges.drc -rd input=$(HIZ_CHECKS)/bad/short_edges.gds -rd top_cell=short_edges_case \
+	  -rd report=$(HIZ_CHECKS)/bad/short_edges.lyrdb
+	python3 scripts/short_edges_case.py expect $(HIZ_CHECKS)/bad/short_edges.lyrdb
