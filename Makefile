@@ -18,7 +18,7 @@ include scripts/reset.mk
   scan-shift-eco reset-xcheck-eco
 
 help:
-	@echo "make ci           landing checks: function, slice flow to global placement, early sign-off of both levels"
+	@echo "make ci           landing checks: function, slice flow to global placement, top floorplan, early sign-off of both levels"
 	@echo "make slice-place  slice through detailed placement; make top-place for the top"
 	@echo "make model        Murphi models of the ordering rules (outside CI)"
 	@echo "make signoff      every level from a clean build to GDS, then the sign-off command and the project's own checks"
@@ -30,10 +30,13 @@ function:
 	signoff run signoff/hiz_slice.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/ci/hiz_slice.function
 
 # slice to global placement with its floorplan checks, then a slice abstract from that
-# database so that the top can be synthesised against it
+# database so that the top can be synthesised against it, and the top's floorplan with its
+# pins, macros and grid held to the same checks
 ci-flow: slice-ci
 	$(MAKE) slice-views HIZ_STAGE=3_3_place_gp
 	$(MAKE) top-synth
+	$(MAKE) top-floorplan
+	$(MAKE) top-check HIZ_STAGE=2_floorplan
 
 early:
 	signoff run signoff/hiz_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/ci/hiz_slice.early
