@@ -133,7 +133,7 @@ eco_checks = CHECK_SLICE_ODB=$(call hiz_variant,hiz_slice,eco1)/6_final.odb CHEC
 
 checks-eco:
 	failures=0; \
-	for check in slvt-share channel-width clock-tree flat-timing ir-sum ir-flat; do \
+	for check in slvt-share channel-width clock-tree flat-timing ir-sum ir-flat short-edges; do \
 	  $(MAKE) --no-print-directory $$check $(eco_checks) || failures=$$((failures + 1)); \
 	done; \
 	test $$failures -eq 0

@@ -52,11 +52,11 @@ hiz_expect_failure = status=$$?; grep -E '^(FAIL|pass|Error)' $(1); \
 
 .PHONY: checks checks-bad check-views slvt-share slvt-share-bad utilization utilization-bad \
   channel-width channel-width-bad clock-tree clock-tree-bad flat-timing flat-timing-bad spef-ground-bad ir-sum ir-sum-bad ir-sum-own-bad \
-  ir-flat ir-flat-bad short-edges-bad
+  ir-flat ir-flat-bad short-edges short-edges-bad
 
 checks:
 	failures=0; \
-	for check in slvt-share utilization channel-width clock-tree flat-timing ir-sum ir-flat; do \
+	for check in slvt-share utilization channel-width clock-tree flat-timing ir-sum ir-flat short-edges; do \
 	  $(MAKE) --no-print-directory $$check || failures=$$((failures + 1)); \
 	done; \
 	test $$failures -eq 0
@@ -193,10 +193,21 @@ ir-sum-own-bad:
 	  --top-voltages $(HIZ_CHECKS)/bad/ir > $(HIZ_CHECKS)/bad/ir_sum_own.out 2>&1; \
 	  $(call hiz_expect_failure,$(HIZ_CHECKS)/bad/ir_sum_own.out,^FAIL VDD hiz_top)
 
-# sign-off's own deck for the spacing at short edges, on a case with one gap below each rule
+# spacing at the short edges of M2 and M3 over the whole of both final layouts
+short_edges_deck = klayout -b -r scripts/short_edges.drc -rd input=$(1) -rd top_cell=$(2) -rd report=$(3)
+
+short-edges:
+	mkdir -p $(HIZ_CHECKS)
+	$(call short_edges_deck,$(CHECK_SLICE_ODB:.odb=.gds),hiz_slice,$(HIZ_CHECKS)/short_edges_slice.lyrdb)
+	$(call short_edges_deck,$(CHECK_TOP_ODB:.odb=.gds),hiz_top,$(HIZ_CHECKS)/short_edges_top.lyrdb)
+	python3 scripts/short_edges.py judge $(HIZ_CHECKS)/short_edges_slice.lyrdb hiz_slice; slice=$$?; \
+	  python3 scripts/short_edges.py judge $(HIZ_CHECKS)/short_edges_top.lyrdb hiz_top; \
+	  test $$? -eq 0 -a $$slice -eq 0
+
 short-edges-bad:
 	mkdir -p $(HIZ_CHECKS)/bad
-	python3 scripts/short_edges_case.py write $(HIZ_CHECKS)/bad/short_edges.gds
-	klayout -b -r signoff/decks/short_edges.drc -rd input=$(HIZ_CHECKS)/bad/short_edges.gds -rd top_cell=short_edges_case \
-	  -rd report=$(HIZ_CHECKS)/bad/short_edges.lyrdb
-	python3 scripts/short_edges_case.py expect $(HIZ_CHECKS)/bad/short_edges.lyrdb
+	python3 scripts/short_edges.py case $(HIZ_CHECKS)/bad/short_edges.gds
+	$(call short_edges_deck,$(HIZ_CHECKS)/bad/short_edges.gds,short_edges_case,$(HIZ_CHECKS)/bad/short_edges.lyrdb)
+	python3 scripts/short_edges.py expect $(HIZ_CHECKS)/bad/short_edges.lyrdb
+	python3 scripts/short_edges.py judge $(HIZ_CHECKS)/bad/short_edges.lyrdb short_edges_case > $(HIZ_CHECKS)/bad/short_edges.out; \
+	  $(call hiz_expect_failure,$(HIZ_CHECKS)/bad/short_edges.out,^FAIL short_edges_case spacing)

@@ -52,7 +52,3 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
-
-# the kit's spacing at the short edges of M2 and M3, which the flow's deck does not measure in full
-[decks]
-own = ["signoff/decks/short_edges.drc"]

@@ -42,7 +42,3 @@ scheme = "reset"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a two-flop synchroniser in its own domain. On assertion a synchroniser output changes at once, and the logic of its own domain, the port masks and the divider, which stops axi_clk only while both outputs are asserted, settle within the reset's minimum length. STATUS.CORE_RESET is the core synchroniser output, which the register file loads into its read data at an s_axi_aclk edge, so a read made as rst_n is asserted can load either value, and either is right for that read. The master samples that data no sooner than the next s_axi_aclk edge, so a metastable bit has that period, less the 1.0 ns output budget, to resolve (Interface, section Resets)"
-
-# the kit's spacing at the short edges of M2 and M3, which the flow's deck does not measure in full
-[decks]
-own = ["signoff/decks/short_edges.drc"]
