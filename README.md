@@ -19,8 +19,14 @@ RTL is frozen at 186bd0b (Specification, RTL freeze), with one change
 made under the freeze's rule at e624bc3 for the top's timing in the
 wider die.
 
-The layouts are those that `make signoff` and `make signoff-eco` build
-from commit 52d7cee (run record signoff-clean-3). The slice (155.52 x
+The layouts are those that `make signoff` and `make signoff-eco` built
+from commit 52d7cee (run record signoff-clean-3). Their top has one
+known DRC fault: its `clk` pin at the south-west corner is 0.048 um wide
+on M5, twice the minimum width, which the kit's rule M5.W.3 forbids and
+which no window of sign-off's DRC covered. The pin is one track wide
+from commit 25df80c, and the top is being built again from that commit
+(run record signoff-clean-4); until that build is recorded, the top's
+figures below are those of the faulty layout. The slice (155.52 x
 182.25 um, 52% starting utilization) is routed and then closed by one
 timing-ECO round of 625 hold buffers, and at 1.0 GHz its round changes
 no instance. The top (716.04 x 213.57 um) is routed and closed by five
@@ -52,7 +58,8 @@ is an estimate.
 | top die area and ratio | <= 153,000 um2, 2.7 to 3.4 | 152,925 um2, 3.35 (716.04 x 213.57 um) | signoff-clean-3 (sign-off's goals) | met |
 | channels between slices | <= 12 um | 8.208 um (scripts/channel_width.tcl) | signoff-clean-3 | met |
 | routing layers | slice M1-M6, top M1-M7 | both routed without a violation within their layers (sign-off's routing check) | signoff-clean-3 | met |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels, in both revisions; sign-off's DRC runs the deck on a sample of windows (317 of 1,584 at the top, 61 of 304 at the slice) | signoff-clean-3 | met on the windows drawn |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels, in both revisions, on the windows that sign-off's DRC draws (317 of 1,584 at the top, 61 of 304 at the slice); outside them the top's `clk` pin breaks M5.W.3 (0.048 um on M5), mended in the scripts at 25df80c and not yet rebuilt | signoff-clean-3, signoff-clean-4 | missed at the top (one pin), met at the slice |
+| spacing at short edges, M2 and M3 | the kit's M1.S.2 to M1.S.5, which the flow's deck does not measure in full | slice: no marker outside via arrays, and 997 tip-to-side gaps of 21 nm against 25 nm at the M3 pads of the grid's via arrays, a class that the flow's stock gcd design has too (8); the top not yet measured (make short-edges, scripts/short_edges.drc) | signoff-clean-4 | met at the slice outside the stock class |
 | scan shift | every flop on a chain; a shift through each chain of the final netlists | slice 8 chains with 1,854 flops, top 40 chains with 10,918 flops, pass in both revisions (make scan-shift-slice, scan-shift-top, scan-shift-eco) | signoff-clean-3 | met |
 | four-state reset simulation | no control output unknown after reset (Icarus) | RTL passes; the final netlists of both revisions fail, `box_ready` unknown 262 cycles after release (cycle 278), from one sequencer flop whose reset synthesis folded into its own feedback (make reset-xcheck, reset-xcheck-eco) | signoff-clean-3, ci-checks-1 | missed on the netlists (signoff/pending) |
 | static IR drop | <= 3% per rail (2.0% slice, 1.0% top) | whole hierarchy in one analysis 0.91% on VDD and 0.80% on VSS of 0.63 V, top's own cells 0.78% and 0.77% (scripts/ir_flat.tcl); levels' sum 1.56% and 1.46% (scripts/ir_sum.py); ECO revision (359.6 mW) 0.94% and 0.84%, top's own cells 0.80% and 0.79%, sum 1.62% and 1.51%; sign-off's check reads 1.84% (ECO revision 1.87%) at slice 1's own node, a fault of the check | signoff-clean-3 | met by the project's checks; sign-off's item open (tool row) |
@@ -85,7 +92,15 @@ inputs at a pinned eight threads (runs/stamps-1.rst), and the clean
 build of signoff-clean-3 gave databases equal byte for byte to those of
 the earlier builds and probes that it repeated.
 
-Open, each listed in signoff/pending with its figure:
+Open, each listed in signoff/pending with its figure where a check
+fails on it:
+
+- The top's `clk` pin on the layouts of signoff-clean-3 breaks M5.W.3.
+  The scripts now place it one track wide, and check_floorplan holds
+  every pin on M4 to M7 to an odd multiple of its layer's minimum width
+  (in `make ci` on both levels' floorplans). The layouts have not been
+  rebuilt and signed off with it yet, so every figure of the top above
+  is of the faulty layout.
 
 - Sign-off's IR item at the top, in both revisions, is a fault of the
   check (`tool:`). It feeds each slice supply pin with the slice's
@@ -189,8 +204,9 @@ The project needs the machine's installed tools: the `signoff` command
 (`$FLOW_HOME`), OpenROAD, Yosys, Verilator, GNU make and Python 3. `make
 model` also needs rumur (Debian package `rumur`) and a C compiler; the
 reset simulation needs Icarus Verilog and jq, the scan shift simulation
-tclsh, and the KLayout module of `$PYTHON_EXE` is used by the flow's GDS
-step.
+tclsh, the KLayout module of `$PYTHON_EXE` is used by the flow's GDS
+step, and `make short-edges` needs `klayout` and the KLayout module of
+`python3`.
 
 ## Commands
 
@@ -200,10 +216,12 @@ The test command, which CI runs through .ci/run:
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on the
 top and on the slice, the slice's flow through global placement with the
-floorplan, scan-chain and constraint checks (scripts/check_floorplan.tcl),
-a slice abstract from that database, the top's synthesis, and `signoff
-run --early` on the slice's placed database and on the top's synthesised
-netlist.
+floorplan, pin, scan-chain and constraint checks
+(scripts/check_floorplan.tcl), a slice abstract from that database, the
+top's synthesis and floorplan with the same checks, and `signoff run
+--early` on the slice's placed database and on the top's synthesised
+netlist. Alone on the machine it took about 11 minutes before the top's
+floorplan was added, which adds about 3; beside a flow run it took 25.
 
 `make signoff` rebuilds both levels to GDS (from an empty build folder in
 a clean checkout; a run that stops resumes at the first stage whose
@@ -214,7 +232,9 @@ both configurations and then the project's own checks: `make scan-shift-slice
 scan-shift-top` (a shift through every chain of the final netlists),
 `make reset-xcheck` (four-state reset simulation on the RTL and on
 netlists), and `make checks` (SLVT share, utilization, channel width,
-flat clock tree, flat timing, IR sum, IR drop of the whole hierarchy).
+flat clock tree, flat timing, IR sum, IR drop of the whole hierarchy,
+spacing at the short edges of M2 and M3 over both whole layouts). It
+ends by naming the steps that failed.
 Each own check has a `-bad`
 target that feeds it a bad input and expects it to fail (`make
 checks-bad`, `make scan-shift-bad`, `make reset-xcheck-bad`). It takes
@@ -268,7 +288,8 @@ Other targets: `make slice-place`, `make slice-cts`, `make slice-grt`,
 top-cts`, `make top-final`, `make slice-report`, `make top-report`,
 `make model`, and `make slice-check-bad`, which shows the floorplan
 check failing on a slice with one macro turned, on one with a scan chain
-too few and on one with a flop off its chain. The build folder is
+too few, on one with a flop off its chain and on one with a clock pin
+two tracks wide. The build folder is
 build/.
 
 ## Layout of the repository
