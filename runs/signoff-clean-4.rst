@@ -20,8 +20,8 @@ Checks added
 
 scripts/check_floorplan.tcl holds every pin shape on M4 to M7 to an odd
 multiple of its layer's minimum width across the routing direction.
-The slice passes at global placement (209 shapes) and the top at its
-floorplan and at placement (702 shapes). ``make slice-check-bad`` now
+The slice passes at global placement (209 shapes), and the rebuilt top
+at its floorplan, at placement and on its routed layout (702 shapes). ``make slice-check-bad`` now
 also widens the slice's clock pin to 0.048 um, and the check fails on
 it::
 
@@ -48,6 +48,7 @@ Layout                          M3.S.2 at arrays  any other marker
 ==============================  ================  ================
 slice, routed (base)            1,029             0
 slice, closing round (closure)  997               0
+top, routed (base), slices in   4,063             0
 stock gcd of the flow, asap7    8                 0
 ==============================  ================  ================
 
@@ -100,3 +101,10 @@ Rebuild
 The slice's flow and closing round repeated those of signoff-clean-3:
 the round changed 626 of 20,524 instances (3.05%) and routed with no
 violation, and its GDS has the manifest's 34,742,292 bytes.
+
+The top's flow from synthesis (19:08) to its routed GDS (21:19) took
+2 h 11 min, an hour of it in detailed routing, which ended with no
+violation. Its first closing round started at::
+
+   eco start      slow setup   -199.5 ps  tns   -5327.3 ps    hold   -47.3 ps  tns   -792.7 ps
+   eco start      fast setup     37.6 ps  tns       0.0 ps    hold   -56.9 ps  tns  -3517.7 ps
