@@ -108,3 +108,18 @@ violation. Its first closing round started at::
 
    eco start      slow setup   -199.5 ps  tns   -5327.3 ps    hold   -47.3 ps  tns   -792.7 ps
    eco start      fast setup     37.6 ps  tns       0.0 ps    hold   -56.9 ps  tns  -3517.7 ps
+
+Sign-off's DRC with another draw of windows (``signoff run
+signoff/hiz_top.toml -D layout=base --only drc --seed 1 -j 4``) ran on
+the rebuilt top's routed layout. That draw holds the south-west corner
+in window 100 (1.32 to 10.2 um by 0 to 20.448 um), whose markers are all
+in rules that stock blocks break too, none of them M5.W.3::
+
+   PASS  drc          3 of 3 items passed, 5792 s
+
+The closing rounds were still running when this record was written:
+round 1 changed 578 of 33,506 instances and round 2 38 of 33,689.
+Rounds 3 to 5, the top's sign-off, the 1.0 GHz revision, the views and
+the record of runs/signoff.csv were not reached. .ci/run passed on a
+clean clone at 533a146 in 1,775 s, beside the flow's rounds and this
+DRC run.

@@ -58,7 +58,7 @@ is an estimate.
 | top die area and ratio | <= 153,000 um2, 2.7 to 3.4 | 152,925 um2, 3.35 (716.04 x 213.57 um) | signoff-clean-3 (sign-off's goals) | met |
 | channels between slices | <= 12 um | 8.208 um (scripts/channel_width.tcl) | signoff-clean-3 | met |
 | routing layers | slice M1-M6, top M1-M7 | both routed without a violation within their layers (sign-off's routing check) | signoff-clean-3 | met |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels, in both revisions, on the windows that sign-off's DRC draws (317 of 1,584 at the top, 61 of 304 at the slice); outside them the top's `clk` pin breaks M5.W.3 (0.048 um on M5), mended in the scripts at 25df80c and not yet rebuilt | signoff-clean-3, signoff-clean-4 | missed at the top (one pin), met at the slice |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels, in both revisions, on the windows that sign-off's DRC draws (317 of 1,584 at the top, 61 of 304 at the slice); outside them the top's `clk` pin breaks M5.W.3 (0.048 um on M5), mended in the scripts at 25df80c; on the rebuilt top's routed layout sign-off's DRC with `--seed 1`, whose draw holds that corner, passes, and its closing rounds and sign-off are not yet run | signoff-clean-3, signoff-clean-4 | missed at the top (one pin), met at the slice |
 | spacing at short edges, M2 and M3 | the kit's M1.S.2 to M1.S.5, which the flow's deck does not measure in full | slice: no marker outside via arrays, and 997 tip-to-side gaps of 21 nm against 25 nm at the M3 pads of the grid's via arrays, a class that the flow's stock gcd design has too (8); the rebuilt top's routed layout (25df80c, before its closing rounds), slices included, none outside via arrays and 4,063 at them (make short-edges, scripts/short_edges.drc) | signoff-clean-4 | met outside the stock class; the top's final layout not yet measured |
 | scan shift | every flop on a chain; a shift through each chain of the final netlists | slice 8 chains with 1,854 flops, top 40 chains with 10,918 flops, pass in both revisions (make scan-shift-slice, scan-shift-top, scan-shift-eco) | signoff-clean-3 | met |
 | four-state reset simulation | no control output unknown after reset (Icarus) | RTL passes; the final netlists of both revisions fail, `box_ready` unknown 262 cycles after release (cycle 278), from one sequencer flop whose reset synthesis folded into its own feedback (make reset-xcheck, reset-xcheck-eco) | signoff-clean-3, ci-checks-1 | missed on the netlists (signoff/pending) |
