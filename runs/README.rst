@@ -86,6 +86,9 @@ clean-3-top      52d7cee  sign-off        +2.5    0         +7.9   n/a          
 clean-3-eco      52d7cee  sign-off        +0.6    0         +10.1  n/a             0    4,421  signoff-clean-3.rst, make signoff-eco; failed: record (share), open: ir (tool)
 clean-3-rec      52d7cee  sign-off        +2.5    0         +7.9   n/a             0    4,402  signoff-clean-3.rst, hiz_top --record; open: ir (tool)
 clean-3-rec-eco  52d7cee  sign-off        +0.6    0         +10.1  n/a             0    4,421  signoff-clean-3.rst, hiz_top_eco --record; open: ir (tool)
+clean-4-route    25df80c  detailed route  n/r     n/r       n/r    none            0    n/r    signoff-clean-4.rst, top from synthesis; drc --seed 1 passes
+clean-4-top      25df80c  sign-off        +1.3    0         +10.2  n/a             0    4,398  signoff-clean-4.rst, round 5, hiz_top --record; open: ir (tool)
+clean-4-eco1     25df80c  ECO round       -69.0   -8,839.7  +10.2  n/a             n/a  n/r    signoff-clean-4.rst, 1.0 GHz round 1 on round 5; stopped (RSZ-0074)
 ===============  =======  ==============  ======  ========  =====  ==============  ===  =====  ==================================
 
 n/a: the stage does not have the figure. n/r: not recorded by that run.
@@ -177,6 +180,13 @@ and ``make signoff-eco`` on the top's layouts of a clean build at
 clean-3-rec and clean-3-rec-eco the full runs with ``--record`` on the
 same layouts after the views were renewed; their DRC column is
 sign-off's DRC group.
+
+clean-4-route is the top of a clean build at 25df80c, whose clock pin
+is one track wide, routed before its closing rounds; clean-4-top the
+full sign-off run with ``--record`` on its fifth closing round, made at
+8b0dc2c, whose changes touch no stage input; clean-4-eco1 the first
+1.0 GHz round on that layout, with the slack it started from (the
+round's own figures), which stopped in its setup repair.
 
 signoff.csv holds the main figures of the last recorded sign-off run of
 each level; ``signoff run ... --record`` writes it.

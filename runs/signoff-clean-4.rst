@@ -49,6 +49,7 @@ Layout                          M3.S.2 at arrays  any other marker
 slice, routed (base)            1,029             0
 slice, closing round (closure)  997               0
 top, routed (base), slices in   4,063             0
+top, closing round 5, slices    4,072             0
 stock gcd of the flow, asap7    8                 0
 ==============================  ================  ================
 
@@ -117,9 +118,144 @@ in rules that stock blocks break too, none of them M5.W.3::
 
    PASS  drc          3 of 3 items passed, 5792 s
 
-The closing rounds were still running when this record was written:
-round 1 changed 578 of 33,506 instances and round 2 38 of 33,689.
-Rounds 3 to 5, the top's sign-off, the 1.0 GHz revision, the views and
-the record of runs/signoff.csv were not reached. .ci/run passed on a
-clean clone at 533a146 in 1,775 s, beside the flow's rounds and this
-DRC run.
+Round 2 was stopped in its detailed routing by the end of a session
+and ran again from its stamp in a clone of 8b0dc2c, whose changes since
+25df80c touch no stage input, so every earlier stage stood. The five
+rounds, each from sign-off's extraction of the layout before it (the
+round's own figures, with both corners loaded in one session; lines in
+runs/reports/signoff-clean-4.txt):
+
+=====  ==============  ==============  ====================  =======
+Round  Setup at start  Hold at start   Instances changed     Minutes
+=====  ==============  ==============  ====================  =======
+1      -199.5 ps       -56.9 ps        578 of 33,506         81
+2      -39.4 ps        -1.7 ps         38 of 33,689          73
+3      -7.2 ps         +5.9 ps         22 of 33,718          51
+4      -0.2 ps         +10.2 ps        6 of 33,735           42
+5      -0.2 ps         +10.2 ps        0 of 33,741           46
+=====  ==============  ==============  ====================  =======
+
+Rounds 2 to 5 shared the machine with the slice's sign-off runs and its
+1.0 GHz round. The fifth round's layout is the one signed off
+(variant closure5).
+
+Sign-off of the base revision
+-----------------------------
+
+Both slice configurations were run in the clone
+(``make signoff-slice signoff-slice-eco``, six jobs), after ``make
+handoff-slice`` for each revision, since the rebuilt check compares the
+hand-off views::
+
+   SIGNOFF PASS hiz_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS hiz_slice_eco: 30 passed; not applicable: lock, antenna, levels, faults
+
+The clone has no locked limits beside it, so their lock item had
+nothing to compare; the slice's layouts are those recorded, and the
+record group passed in the first (20 of 20 figures). The slice's 1.0 GHz
+round changed 0 of 21,149 instances, as in slice-eco-1.
+
+``make power-sources`` wrote feed points equal to the committed ones,
+and ``make handoff-slice handoff-top`` wrote the top's hand-off SDC
+views, which differ from the committed ones in the names and delays of
+the rebuilt clock tree and were copied to views/base. Sign-off of the
+top then ran from the main checkout with the locked limits and the
+record (``signoff run signoff/hiz_top.toml --record -j 8``)::
+
+   PASS  slack        42 of 42 items passed, 229 s
+   PASS  clocks       16 of 16 items passed, 474 s
+   PASS  lvs          7 of 7 items passed, 877 s
+   PASS  routing      6 of 6 items passed, 945 s
+   OPEN  ir           0 of 2 items passed, 1300 s
+           fail drop/VDD: 1.8399 % (at most 1), 12.9 mV at u_slice1 (309.744, 112.677) [open: tool: ...]
+           fail drop/VSS: 1.831 % (at most 1), 12.8 mV at u_slice0 (146.016, 112.293) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 3213 s
+           note: the deck ran on 317 of the die's 1584 windows; --seed draws others
+   SIGNOFF OPEN hiz_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, faults, record
+
+The worst setup path at func/SS runs from the combiner's stage-1
+address through the level-2 group-maximum logic to
+``u_combiner/stage2_cell_groups[52]`` (in the excerpts):
+
+===========================  ================  ==================
+Figure (top, 960 MHz)        signoff-clean-3   signoff-clean-4
+===========================  ================  ==================
+setup, func/SS               +2.5 ps           +1.3 ps
+setup, func/TT and FF        +130.2, +193.4    +135.8, +199.3
+hold, func/FF                +7.9 ps           +10.2 ps
+worst slew, SS               0.318 ns          0.320 ns (limit 0.32)
+flat timing, setup SS        +2.5 ps           +1.3 ps
+flat timing, hold FF         +1.4 ps           +10.2 ps
+insertion delay SS, FF       551.4, 385.1 ps   548.5, 383.8 ps
+skew SS, FF                  78.2, 87.5 ps     77.8, 78.9 ps
+SLVT share, top              23.7% of 33,780   23.8% of 33,734
+IR, whole hierarchy          0.91%, 0.80%      0.91%, 0.80%
+IR, levels' sum              1.56%, 1.46%      1.56%, 1.46%
+power                        353.9 mW          353.8 mW
+cell area                    4,402.4 um2       4,397.7 um2
+===========================  ================  ==================
+
+runs/signoff.csv now holds this run's figures for hiz_top.
+
+Sign-off's IR item was run again on the rebuilt layouts, as on every
+layout since runs/top-grid-1.rst. It reads 1.84% on VDD and 1.83% on VSS at a slice's own
+node, the same figure as on the layout with the faulty pin, while the
+project's analysis of the whole hierarchy reads 0.91% and 0.80%, so it stays a
+fault of the check in signoff/pending.
+
+Checks
+------
+
+``make checks`` on the rebuilt layouts (four jobs where a check takes
+them)::
+
+   pass hiz_top spacing at short edges: no marker of M2 or M3 S.2 to S.5 outside via arrays
+        at pads of via arrays, as in stock blocks: M2.S.2.array 0, M3.S.2.array 4072
+   pass hiz_top with 4 slices          23019 of  118294 standard cells are SLVT, 19.5% (at most 28.0%)
+   channel_width: every channel within 12.0 um
+   pass insertion   548.5 ps (at most 595.0) over 10969 sinks, corner slow, mode func
+   pass skew         78.9 ps (at most 100.0) over 10969 sinks, corner fast, mode func
+   pass worst setup slack 1.3 ps, corner slow, mode func
+   pass worst hold slack 10.2 ps, corner fast, mode func
+   pass VDD all 5.71 mV 0.91% of 0.63 V (at most 3.0%) at u_slice1/FILLER_506_1357
+   pass VDD sum 1.56% (at most 3.0%)
+   pass VSS sum 1.46% (at most 3.0%)
+
+check_floorplan on the top's final layout (``make top-check
+HIZ_STAGE=6_final FLOW_VARIANT=closure5``) passes every verdict, among
+them ``pin widths (702 shapes on M4 to M7)``. ``make scan-shift-slice``
+passes (8 chains, 1,854 flops).
+
+The 1.0 GHz revision
+--------------------
+
+The top's first 1.0 GHz round on the rebuilt fifth round (``make
+top-eco ECO_VARIANT=eco1 ECO_SLICE_VARIANT=eco1 ECO_PERIOD=1000``, the
+recipe of ``make signoff-eco-layout``) started from -69.0 ps on 414
+endpoints at func/SS and stopped in its setup repair::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'hold13203/Y' and net 'net13202' at grid (292125, 207195): found route to 1 pins, expected 2
+
+This is the fault of the stored guides that runs/top-eco-3.rst
+describes: a closing round keeps the guides of the last full global
+route for nets whose cells legalisation moved or a resize changed in
+place, and on signoff-clean-3's fifth round the repair did not happen
+to meet such a net. A scratch session outside the committed scripts
+ran a full ``global_route`` on the routed database of round 5 to renew
+every guide. It routed no net (``Routed nets: 0``, maximum degree 1),
+where 34,458 of the 34,544 nets hold detailed wires; the cause was not
+traced further, and that way gave no new guides. The 1.0 GHz revision of the top was therefore
+not rebuilt on the mended pin: its views in views/eco and its figures
+in runs/signoff.csv stay those of signoff-clean-3, whose top has the
+0.048 um clock pin.
+
+Not run
+-------
+
+``make signoff`` did not run as one command: its layout step, the
+sign-off runs and the checks ran as the separate targets named above,
+in a clone and in the main checkout on the same build folder.
+``make reset-xcheck`` fails as listed in signoff/pending (``box_ready``
+unknown at cycle 278 on the netlists; the RTL passes and the bad case
+is caught). ``make checks-bad`` and ``make scan-shift-bad`` were not run
+on these layouts. ``make signoff-eco`` was not reached beyond the slice.
