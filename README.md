@@ -250,7 +250,9 @@ hours and runs outside CI. At eight threads the slice's flow to its
 routed database took 30 minutes (signoff-clean-2), and in
 signoff-clean-3 the slice's closing round took 17 minutes, the top from synthesis to
 its routed GDS 1 h 20 min, its five closing rounds 25 to 42 minutes
-each, and the sign-off runs and checks an hour.
+each, and the sign-off runs and checks an hour. In signoff-clean-4, beside other runs, the
+top took 2 h 11 min from synthesis to its routed GDS, its rounds 42 to
+81 minutes each, and its sign-off run 56 minutes at eight jobs.
 
 `make signoff-eco`, after `make signoff`, makes the 1.0 GHz revision:
 a round on the slice (`ECO_PERIOD=1000`), its views, two rounds on the
