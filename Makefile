@@ -129,11 +129,11 @@ reset-xcheck-eco:
 # utilization is the base revision's
 eco_checks = CHECK_SLICE_ODB=$(call hiz_variant,hiz_slice,eco1)/6_final.odb CHECK_TOP_ODB=$(call hiz_variant,hiz_top,eco2)/6_final.odb \
   CHECK_SLICE_REPORT=$(HIZ_BUILD)/signoff/hiz_slice_eco/report.json CHECK_TOP_REPORT=$(HIZ_BUILD)/signoff/hiz_top_eco/report.json \
-  HIZ_CHECKS=$(HIZ_BUILD)/checks_eco HIZ_CLOCK_PERIOD=1000
+  HIZ_CHECKS=$(HIZ_BUILD)/checks_eco HIZ_CLOCK_PERIOD=1000 FLOORPLAN_SLICE_VARIANT=eco1 FLOORPLAN_TOP_VARIANT=eco2
 
 checks-eco:
 	failures=0; \
-	for check in slvt-share channel-width clock-tree flat-timing ir-sum ir-flat short-edges; do \
+	for check in slvt-share channel-width clock-tree flat-timing ir-sum ir-flat short-edges floorplan-final; do \
 	  $(MAKE) --no-print-directory $$check $(eco_checks) || failures=$$((failures + 1)); \
 	done; \
 	test $$failures -eq 0

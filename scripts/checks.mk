@@ -52,17 +52,17 @@ hiz_expect_failure = status=$$?; grep -E '^(FAIL|pass|Error)' $(1); \
 
 .PHONY: checks checks-bad check-views slvt-share slvt-share-bad utilization utilization-bad \
   channel-width channel-width-bad clock-tree clock-tree-bad flat-timing flat-timing-bad spef-ground-bad ir-sum ir-sum-bad ir-sum-own-bad \
-  ir-flat ir-flat-bad short-edges short-edges-bad
+  ir-flat ir-flat-bad short-edges short-edges-bad floorplan-final guides-bad
 
 checks:
 	failures=0; \
-	for check in slvt-share utilization channel-width clock-tree flat-timing ir-sum ir-flat short-edges; do \
+	for check in slvt-share utilization channel-width clock-tree flat-timing ir-sum ir-flat short-edges floorplan-final; do \
 	  $(MAKE) --no-print-directory $$check || failures=$$((failures + 1)); \
 	done; \
 	test $$failures -eq 0
 
 checks-bad: slvt-share-bad utilization-bad channel-width-bad clock-tree-bad flat-timing-bad spef-ground-bad ir-sum-bad ir-sum-own-bad ir-flat-bad \
-  short-edges-bad
+  short-edges-bad guides-bad
 
 # netlists and estimated parasitics of a stage before routing, in place of the final ones
 check-views:
@@ -193,6 +193,14 @@ ir-sum-own-bad:
 	  --top-voltages $(HIZ_CHECKS)/bad/ir > $(HIZ_CHECKS)/bad/ir_sum_own.out 2>&1; \
 	  $(call hiz_expect_failure,$(HIZ_CHECKS)/bad/ir_sum_own.out,^FAIL VDD hiz_top)
 
+# the floorplan checks on both final layouts, pin widths among them, since sign-off's DRC runs on a sample of windows
+FLOORPLAN_SLICE_VARIANT ?= $(HIZ_SLICE_LAYOUT)
+FLOORPLAN_TOP_VARIANT ?= $(HIZ_TOP_LAYOUT)
+floorplan-final:
+	$(MAKE) --no-print-directory slice-check HIZ_STAGE=6_final FLOW_VARIANT=$(FLOORPLAN_SLICE_VARIANT); slice=$$?; \
+	  $(MAKE) --no-print-directory top-check HIZ_STAGE=6_final FLOW_VARIANT=$(FLOORPLAN_TOP_VARIANT); \
+	  test $$? -eq 0 -a $$slice -eq 0
+
 # spacing at the short edges of M2 and M3 over the whole of both final layouts
 short_edges_deck = klayout -b -r scripts/short_edges.drc -rd input=$(1) -rd top_cell=$(2) -rd report=$(3)
 
@@ -211,3 +219,20 @@ short-edges-bad:
 	python3 scripts/short_edges.py expect $(HIZ_CHECKS)/bad/short_edges.lyrdb
 	python3 scripts/short_edges.py judge $(HIZ_CHECKS)/bad/short_edges.lyrdb short_edges_case > $(HIZ_CHECKS)/bad/short_edges.out; \
 	  $(call hiz_expect_failure,$(HIZ_CHECKS)/bad/short_edges.out,^FAIL short_edges_case spacing)
+
+# guides that reach every pin, which an ECO round needs at its start: the slice's routed layout passes, a copy with
+# cells moved out of their nets' guides fails, and the round's guide renewal mends that copy
+GUIDES_ODB ?= $(call hiz_results,hiz_slice)/5_route.odb
+guides-bad:
+	mkdir -p $(HIZ_CHECKS)/bad
+	$(call hiz_check,hiz_slice,guide_check,guide_check_routed) HIZ_ODB=$(GUIDES_ODB)
+	$(call hiz_check,hiz_slice,faults,fault_cells_moved) HIZ_ODB=$(GUIDES_ODB) \
+	  HIZ_FAULT=cells_moved HIZ_FAULT_ODB=$(HIZ_CHECKS)/bad/hiz_slice_cells_moved.odb
+	$(call hiz_check,hiz_slice,guide_check,guide_check_bad) HIZ_ODB=$(HIZ_CHECKS)/bad/hiz_slice_cells_moved.odb \
+	  > $(HIZ_CHECKS)/bad/guides.out 2>&1; \
+	  $(call hiz_expect_failure,$(HIZ_CHECKS)/bad/guides.out,^FAIL guides hiz_slice: [0-9]+ nets have a pin outside)
+	$(call hiz_run,hiz_slice,$(HIZ_ROOT)/flow/scripts/guides.tcl,guides_cells_moved) LOG_DIR=$(HIZ_CHECKS)/logs \
+	  HIZ_ECO_START=$(HIZ_CHECKS)/bad/hiz_slice_cells_moved.odb HIZ_ECO_GUIDES=$(HIZ_CHECKS)/bad/guides_cells_moved.txt \
+	  > $(HIZ_CHECKS)/bad/guides_renewed.out 2>&1; \
+	  status=$$?; grep '^guides:' $(HIZ_CHECKS)/bad/guides_renewed.out; \
+	  test $$status -eq 0 && grep -q -E '^guides: wrote new guides of [1-9][0-9]* nets .*; 0 nets still miss a pin' $(HIZ_CHECKS)/bad/guides_renewed.out

@@ -5,7 +5,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set start_database $::env(HIZ_ECO_START)
 set parasitics $::env(HIZ_ECO_PARASITICS)
-foreach file [list $start_database $parasitics/SS.spef $parasitics/FF.spef $::env(HIZ_ECO_SDC)] {
+foreach file [list $start_database $parasitics/SS.spef $parasitics/FF.spef $::env(HIZ_ECO_SDC) $::env(HIZ_ECO_GUIDES)] {
   if {![file exists $file]} {
     utl::error FLW 940 "eco: no $file"
   }
@@ -13,6 +13,49 @@ foreach file [list $start_database $parasitics/SS.spef $parasitics/FF.spef $::en
 read_db $start_database
 set block [ord::get_db_block]
 set level [$block getName]
+
+# new guides of the nets whose stored guides miss a pin (flow/scripts/guides.tcl); the round starts only when
+# every signal net's guides reach all of its pins
+source $::env(HIZ_ROOT)/flow/scripts/guide_cover.tcl
+set renewed [dict create]
+set channel [open $::env(HIZ_ECO_GUIDES)]
+while {[gets $channel line] >= 0} {
+  switch [lindex $line 0] {
+    net {
+      set name [lindex $line 1]
+      dict set renewed $name {}
+    }
+    guide {
+      dict lappend renewed $name [lrange $line 1 end]
+    }
+    default {
+      utl::error FLW 952 "eco: unreadable line in $::env(HIZ_ECO_GUIDES): $line"
+    }
+  }
+}
+close $channel
+set tech [ord::get_db_tech]
+dict for {name guides} $renewed {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 953 "eco: $::env(HIZ_ECO_GUIDES) names the net $name, which $start_database does not hold"
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach guide [lreverse $guides] {
+    lassign $guide layer via_layer west south east north congested jumper connected
+    set made [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] \
+      [odb::new_Rect $west $south $east $north] $congested]
+    $made setIsJumper $jumper
+    $made setIsConnectedToTerm $connected
+  }
+}
+set uncovered [hiz_uncovered_nets $block]
+puts "eco: guides of [dict size $renewed] nets renewed; [llength $uncovered] nets miss a pin"
+if {$uncovered ne {}} {
+  utl::error FLW 950 "eco: the guides of [llength $uncovered] nets miss a pin, [[lindex $uncovered 0] getName] among them"
+}
 
 # sign-off's extraction, one file a corner. Its divider is '|', since instance names hold '/'; read with the
 # default divider, the nets of the top's delay buffers behind the AXI clock gate came without parasitics and their

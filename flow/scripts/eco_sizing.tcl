@@ -2,9 +2,7 @@
 # session sizes the cells of the failing setup paths, each to the cell of its family that improves the worst and
 # then the total slack the most, and writes the list; the fast session applies the list and fails on a hold miss.
 # repair_timing judges a resize on its estimate of the changed nets, which upsized two cells of the top's tile-update
-# input path in the 1.0 GHz round from round 5 and lost 2 ps there at sign-off. On that round's database it stops
-# with RSZ-0074, since the guides stored there miss pins that the round's resizes moved into the next gcell, and
-# routing those nets again globally takes up their wires (runs/top-eco-3.rst)
+# input path in the 1.0 GHz round from round 5 and lost 2 ps there at sign-off (runs/top-eco-3.rst)
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set corner $::env(HIZ_CORNER)
