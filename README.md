@@ -283,7 +283,11 @@ at the next round. Every stage and check runs at eight threads.
 
 A timing-ECO round on a routed level is `make slice-eco` or `make
 top-eco` (flow/eco.mk): it reads the level's final database and
-sign-off's extraction of it, repairs slew, setup and hold by resizing,
+sign-off's extraction of it, first gives new global-route guides to
+every net whose stored guides miss one of its pins (flow/scripts/guides.tcl
+routes those nets in a session of its own, so that the round's
+database keeps every wire) and stops unless every signal net's guides
+then reach all of its pins, repairs slew, setup and hold by resizing,
 threshold swaps and buffers within `ECO_LIMIT` percent of the
 instances, reroutes what changed and writes a variant of its own
 (`ECO_VARIANT`). `ECO_PERIOD=1000` times the round at 1.0 GHz, and
@@ -291,7 +295,10 @@ instances, reroutes what changed and writes a variant of its own
 applies the list of resizes (`ECO_SIZES`) that `make top-eco-sizing`
 writes from sign-off's extraction at the slow corner and checks for hold
 at the fast corner. `make eco-count` compares a round with its start and
-fails above the limit; `make eco-count-bad` shows it failing.
+fails above the limit; `make eco-count-bad` shows it failing, and
+`make guides-bad` shows the guide check failing on a copy of the
+slice's routed layout with 102 cells moved 5 um, and the renewal
+mending it.
 
 Other targets: `make slice-place`, `make slice-cts`, `make slice-grt`,
 `make slice-final`, `make slice-views`, `make top-place`, `make
