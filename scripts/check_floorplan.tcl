@@ -199,7 +199,9 @@ set placed_utilization [utilization $block 1]
 set problems {}
 if {[info exists ::env(HIZ_UTILIZATION)]} {
   set floorplan_db [odb::dbDatabase_create]
-  odb::read_db $floorplan_db $::env(RESULTS_DIR)/2_floorplan.odb
+  # a layout variant after the flow, such as a closing round, has no floorplan database of its own
+  set floorplan_odb [expr {[info exists ::env(HIZ_FLOORPLAN_ODB)] ? $::env(HIZ_FLOORPLAN_ODB) : "$::env(RESULTS_DIR)/2_floorplan.odb"}]
+  odb::read_db $floorplan_db $floorplan_odb
   set start [utilization [[$floorplan_db getChip] getBlock]]
   odb::dbDatabase_destroy $floorplan_db
   if {abs($start - $::env(HIZ_UTILIZATION)) > 0.01} {

@@ -197,7 +197,8 @@ ir-sum-own-bad:
 FLOORPLAN_SLICE_VARIANT ?= $(HIZ_SLICE_LAYOUT)
 FLOORPLAN_TOP_VARIANT ?= $(HIZ_TOP_LAYOUT)
 floorplan-final:
-	$(MAKE) --no-print-directory slice-check HIZ_STAGE=6_final FLOW_VARIANT=$(FLOORPLAN_SLICE_VARIANT); slice=$$?; \
+	$(MAKE) --no-print-directory slice-check HIZ_STAGE=6_final FLOW_VARIANT=$(FLOORPLAN_SLICE_VARIANT) \
+	  HIZ_FLOORPLAN_ODB=$(CHECK_SLICE_FLOORPLAN); slice=$$?; \
 	  $(MAKE) --no-print-directory top-check HIZ_STAGE=6_final FLOW_VARIANT=$(FLOORPLAN_TOP_VARIANT); \
 	  test $$? -eq 0 -a $$slice -eq 0
 
