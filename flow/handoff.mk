@@ -24,7 +24,7 @@ HANDOFF_LEVELS ?= hiz_slice hiz_top
 handoff_run_base_hiz_slice = slice-closure-1
 handoff_run_eco_hiz_slice = slice-eco-1
 HANDOFF_RUN_hiz_slice ?= $(handoff_run_$(HANDOFF_REVISION)_hiz_slice)
-HANDOFF_RUN_hiz_top ?= signoff-clean-4
+HANDOFF_RUN_hiz_top ?= signoff-clean-5
 
 handoff_variant = $(call hiz_variant,$(1),$(handoff_variant_$(HANDOFF_REVISION)_$(1)))
 handoff_signoff = $(call handoff_signoff_$(HANDOFF_REVISION),$(1))

@@ -89,6 +89,9 @@ clean-3-rec-eco  52d7cee  sign-off        +0.6    0         +10.1  n/a          
 clean-4-route    25df80c  detailed route  n/r     n/r       n/r    none            0    n/r    signoff-clean-4.rst, top from synthesis; drc --seed 1 passes
 clean-4-top      25df80c  sign-off        +1.3    0         +10.2  n/a             0    4,398  signoff-clean-4.rst, round 5, hiz_top --record; open: ir (tool)
 clean-4-eco1     25df80c  ECO round       -69.0   -8,839.7  +10.2  n/a             n/a  n/r    signoff-clean-4.rst, 1.0 GHz round 1 on round 5; stopped (RSZ-0074)
+clean-5-slice    ddac559  sign-off        +137.8  0         +17.3  n/a             0    2,558  signoff-clean-5.rst, closing round; SIGNOFF PASS, 1.0 GHz round also PASS
+clean-5-top      ddac559  sign-off        +2.2    0         +10.1  n/a             0    4,398  signoff-clean-5.rst, round 5, hiz_top --record; open: ir (tool)
+clean-5-eco1     ddac559  sign-off        +1.6    0         +10.1  n/a             0    n/r    signoff-clean-5.rst, 1.0 GHz round 1 on round 5, parasitics and slack only
 ===============  =======  ==============  ======  ========  =====  ==============  ===  =====  ==================================
 
 n/a: the stage does not have the figure. n/r: not recorded by that run.
@@ -187,6 +190,13 @@ full sign-off run with ``--record`` on its fifth closing round, made at
 8b0dc2c, whose changes touch no stage input; clean-4-eco1 the first
 1.0 GHz round on that layout, with the slack it started from (the
 round's own figures), which stopped in its setup repair.
+
+clean-5-slice, clean-5-top and clean-5-eco1 come from a clean build at
+ddac559, whose rounds renew the guides that miss a pin: the slice's
+sign-off run, the top's full run with ``--record`` on its fifth closing
+round, and sign-off's extraction and timing groups alone on the top's
+first 1.0 GHz round, which ran its repairs to the end; their DRC column
+is sign-off's DRC group, or the round's router for clean-5-eco1.
 
 signoff.csv holds the main figures of the last recorded sign-off run of
 each level; ``signoff run ... --record`` writes it.

@@ -42,20 +42,20 @@ hiz_top,bench_box_rate,1
 hiz_top,bench_cycles,14305
 hiz_top,bench_fallback_share,0.498
 hiz_top,bench_update_interval,16
-hiz_top,cell_area_um2,4397.74
+hiz_top,cell_area_um2,4398.17
 hiz_top,core_area_um2,150921
 hiz_top,die_area_um2,152925
 hiz_top,die_aspect_ratio,3.35272
 hiz_top,excepted_endpoints,48
 hiz_top,exceptions,7
-hiz_top,hold_slack_ns,0.010185
+hiz_top,hold_slack_ns,0.010068
 hiz_top,max_delays_ns,13.1248
 hiz_top,period_ns,1.0416
-hiz_top,power_mw,353.82
-hiz_top,setup_slack_ns,0.001329
+hiz_top,power_mw,353.819
+hiz_top,setup_slack_ns,0.002154
 hiz_top,synth_cells,28799
 hiz_top,timed_endpoints,15764
-hiz_top,wire_length_um,314759
+hiz_top,wire_length_um,314770
 hiz_top_eco,bench_block_query_rate,1
 hiz_top_eco,bench_block_query_rate_with_updates,0.98
 hiz_top_eco,bench_box_rate,1

@@ -9,29 +9,34 @@ ASAP7 at 960 MHz as a top `hiz_top` with four placements of one hardened
 slice `hiz_slice` and 39 SRAM macros, and raised to 1.0 GHz by
 timing-ECO rounds.
 
-![hiz_top routed, slices in a row east of the top's logic](runs/img/signoff-clean-4.png)
+![hiz_top routed, slices in a row east of the top's logic](runs/img/signoff-clean-5.png)
 
 The design is **not signed off**. The slice ends `SIGNOFF PASS` in both
 revisions. The top's base revision ends `SIGNOFF OPEN`, with every
 group passed but IR drop, which is listed as a fault of the check. The
-top's 1.0 GHz revision has not been rebuilt on the present base layout,
-since its first round stops in its setup repair (below), and the
-project's four-state reset simulation fails on the netlists. The RTL is
+top's 1.0 GHz revision has not been rebuilt to its end on the present
+base layout (below), and the project's four-state reset simulation
+fails on the netlists. The RTL is
 frozen at 186bd0b (Specification, RTL freeze), with one change made
 under the freeze's rule at e624bc3 for the top's timing in the wider
 die.
 
-The base revision's layouts are those that `make signoff` built from
-commit 25df80c in an empty build folder, with sign-off run at 8b0dc2c (run
-record signoff-clean-4). The slice (155.52 x 182.25 um, 52% starting
+The base revision's layouts are those that `make signoff-layout` built
+from commit ddac559 in an empty build folder, where every ECO round
+first renews the global-route guides that miss a pin (run record
+signoff-clean-5). The slice (155.52 x 182.25 um, 52% starting
 utilization) is routed and then closed by one timing-ECO round of 625
 hold buffers. The top (716.04 x 213.57 um) is routed and closed by five
-rounds. The 1.0 GHz revision's figures and views are those of
+rounds. The 1.0 GHz revision's figures and views are still those of
 signoff-clean-3 (commit 52d7cee): the slice's round changes no
 instance, and the top's two rounds stand on a base layout whose `clk`
 pin is 0.048 um wide on M5, twice the minimum width, which the kit's
-rule M5.W.3 forbids. Unless a row names another run, the figures below
-come from signoff-clean-4.
+rule M5.W.3 forbids. Sign-off and most of the project's checks
+were run on these layouts (signoff-clean-5). The IR analysis of the
+whole hierarchy and the levels' IR sum were last run on the layouts of
+signoff-clean-4, whose top differs from the present one by the
+instances that rounds 3 to 5 changed; rows that give those figures name
+that run.
 
 ## Targets and results
 
@@ -41,31 +46,31 @@ is an estimate.
 
 | Target | Specified | Measured | Run | State |
 |---|---|---|---|---|
-| core clock, slice | 960 MHz, slack >= 0 | setup +137.8 ps at func/SS; hold +17.3 ps at FF | signoff-clean-4 (as slice-closure-1) | met (SIGNOFF PASS) |
-| core clock, top | 960 MHz, slack >= 0 | setup +1.3 ps at func/SS, +135.8 at TT, +199.3 at FF; hold +10.2 ps at FF; slew at most 0.320 ns (limit 0.32); flat timing +1.3 ps setup at SS, +10.2 ps hold at FF (scripts/flat_timing.tcl) | signoff-clean-4 | met in every sign-off group but IR (tool row) |
-| ECO revision, slice | 1.0 GHz, at most 4% of instances a round | setup +97.5 ps at func/SS, hold +17.2 ps at FF; 0 of 21,149 instances changed | signoff-clean-4 (as slice-eco-1) | met (SIGNOFF PASS) |
-| ECO revision, top | 1.0 GHz, at most 4% of instances a round | on the base layout of signoff-clean-3, whose `clk` pin breaks M5.W.3: setup +0.6 ps at func/SS, +110.4 at TT, +167.8 at FF; hold +10.1 ps at FF; slew at most 0.318 ns; flat timing +4.3 ps setup at SS, +8.5 ps hold at FF; round 1 changed 780 of 33,787 instances (2.31%), round 2 resized 2 of 33,926 (0.01%) (make eco-count-top). On the base layout of signoff-clean-4 round 1 starts at -69.0 ps and stops in repair (RSZ-0074) | signoff-clean-3, signoff-clean-4 | not rebuilt on the present base; met in every sign-off group but IR on the old one |
+| core clock, slice | 960 MHz, slack >= 0 | setup +137.8 ps at func/SS; hold +17.3 ps at FF | signoff-clean-5 (as slice-closure-1) | met (SIGNOFF PASS) |
+| core clock, top | 960 MHz, slack >= 0 | setup +2.2 ps at func/SS, +136.0 at TT, +200.0 at FF; hold +10.1 ps at FF; slew at most 0.3197 ns (limit 0.32); flat timing +2.2 ps setup at SS, +10.1 ps hold at FF (scripts/flat_timing.tcl) | signoff-clean-5 | met in every sign-off group but IR (tool row) |
+| ECO revision, slice | 1.0 GHz, at most 4% of instances a round | setup +97.5 ps at func/SS, hold +17.2 ps at FF; 0 of 21,149 instances changed | signoff-clean-5 (as slice-eco-1) | met (SIGNOFF PASS) |
+| ECO revision, top | 1.0 GHz, at most 4% of instances a round | on the base layout of signoff-clean-3, whose `clk` pin breaks M5.W.3: setup +0.6 ps at func/SS, +110.4 at TT, +167.8 at FF; hold +10.1 ps at FF; slew at most 0.318 ns; flat timing +4.3 ps setup at SS, +8.5 ps hold at FF; round 1 changed 780 of 33,787 instances (2.31%), round 2 resized 2 of 33,926 (0.01%) (make eco-count-top). On the base layout of signoff-clean-5 round 1 runs its repairs to the end, changes 889 of 33,742 instances (2.63%), routes with no violation of its own and reads +1.6 ps setup at func/SS and +10.1 ps hold at FF on sign-off's extraction (timing groups only); its second round and full sign-off were not finished | signoff-clean-3, signoff-clean-5 | committed views and figures are those of signoff-clean-3; not rebuilt to its end on the present base |
 | boxes decided at the coarse levels | >= 1.0 per cycle | 1.000 | bench workload in sign-off | met in the bench |
 | block queries per slice | >= 1.0 per cycle | 1.000 (0.980 with updates) | bench workload in sign-off | met in the bench |
 | new-block update interval | <= 16 cycles | 16 | bench workload in sign-off | met in the bench |
 | update to the coarse levels | <= 15 cycles from the slice port | 14 (level 4 written in cycle 13) | combiner message model, make model (bound 14 passes, 13 fails) | met in the model |
-| insertion delay | <= 595 ps, flat | 548.5 ps at SS, 383.8 ps at FF, func and shift modes (scripts/clock_tree.tcl); ECO revision (signoff-clean-3) 551.4 and 385.1 ps | signoff-clean-4 | met |
-| skew | <= 100 ps, flat | 77.8 ps at SS, 78.9 ps at FF, func and shift modes; ECO revision (signoff-clean-3) 78.3 and 87.4 ps | signoff-clean-4 | met |
-| port registers near the clock mean | sign-off's clocks check | pass at both levels, in both revisions (ECO revision's top in signoff-clean-3) | signoff-clean-4 | met |
-| SLVT share | <= 28% of cells | slice 17.7% of 21,140, top 23.8% of 33,734, 19.5% over the hierarchy (scripts/slvt_share.tcl); ECO revision (signoff-clean-3) top 25.0% of 33,919, 19.8% over the hierarchy | signoff-clean-4 | met |
+| insertion delay | <= 595 ps, flat | 548.5 ps at SS, 383.7 ps at FF, func and shift modes (scripts/clock_tree.tcl); ECO revision (signoff-clean-3) 551.4 and 385.1 ps | signoff-clean-5 | met |
+| skew | <= 100 ps, flat | 77.8 ps at SS, 78.1 ps at FF, func and shift modes; ECO revision (signoff-clean-3) 78.3 and 87.4 ps | signoff-clean-5 | met |
+| port registers near the clock mean | sign-off's clocks check | pass at both levels, in both revisions (ECO revision's top in signoff-clean-3) | signoff-clean-5 | met |
+| SLVT share | <= 28% of cells | slice 17.7% of 21,140, top 23.8% of 33,735, 19.5% over the hierarchy (scripts/slvt_share.tcl); ECO revision (signoff-clean-3) top 25.0% of 33,919, 19.8% over the hierarchy | signoff-clean-5 | met |
 | slice starting utilization | 52% (standard cells, taps and macros over the core) | 51.9% at the floorplan (scripts/utilization.tcl) | signoff-clean-3 | met |
 | slice die area | <= 28,600 um2 | 28,343.5 um2 (155.52 x 182.25 um) | slice-closure-1 | met |
 | top die area and ratio | <= 153,000 um2, 2.7 to 3.4 | 152,925 um2, 3.35 (716.04 x 213.57 um) | signoff-clean-4 (sign-off's goals) | met |
-| channels between slices | <= 12 um | 8.208 um (scripts/channel_width.tcl) | signoff-clean-4 | met |
+| channels between slices | <= 12 um | 8.208 um (scripts/channel_width.tcl) | signoff-clean-5 | met |
 | routing layers | slice M1-M6, top M1-M7 | both routed without a violation within their layers (sign-off's routing check) | signoff-clean-4 | met |
-| DRC and LVS | no class of error beyond a stock block's | base revision: pass at both levels on the windows that sign-off's DRC draws (317 of 1,584 at the top, 61 of 304 at the slice); on the top's routed layout before its closing rounds, `--seed 1`, whose draw holds the `clk` corner, passes too; every pin of the top's final layout is an odd multiple of its layer's minimum width (check_floorplan, 702 shapes). ECO revision (signoff-clean-3): pass on sign-off's windows, but its top's `clk` pin is 0.048 um wide on M5, which breaks M5.W.3 | signoff-clean-4, signoff-clean-3 | met in the base revision; missed at the ECO revision's top (one pin) |
-| spacing at short edges, M2 and M3 | the kit's M1.S.2 to M1.S.5, which the flow's deck does not measure in full | no marker outside via arrays on either final layout; at the M3 pads of the grid's via arrays, tip-to-side gaps of 21 nm against 25 nm, a class that the flow's stock gcd design has too (8): 997 on the slice, 4,072 on the top with its slices (make short-edges, scripts/short_edges.drc) | signoff-clean-4 | met outside the stock class; not measured on the ECO revision's top |
-| scan shift | every flop on a chain; a shift through each chain of the final netlists | slice 8 chains with 1,854 flops, top 40 chains with 10,918 flops, pass (make scan-shift-slice, scan-shift-top); ECO revision passes in signoff-clean-3 | signoff-clean-4 | met |
-| four-state reset simulation | no control output unknown after reset (Icarus) | RTL passes; the final netlists fail, `box_ready` unknown 262 cycles after release (cycle 278), from one sequencer flop whose reset synthesis folded into its own feedback (make reset-xcheck; reset-xcheck-eco in signoff-clean-3) | signoff-clean-4, ci-checks-1 | missed on the netlists (signoff/pending) |
+| DRC and LVS | no class of error beyond a stock block's | base revision: pass at both levels on the windows that sign-off's DRC draws (317 of 1,584 at the top, 61 of 304 at the slice); on the top's routed layout before its closing rounds in signoff-clean-4, `--seed 1`, whose draw holds the `clk` corner, passes too; every pin of both final layouts is an odd multiple of its layer's minimum width (make floorplan-final: slice 209 shapes, top 702). ECO revision (signoff-clean-3): pass on sign-off's windows, but its top's `clk` pin is 0.048 um wide on M5, which breaks M5.W.3 | signoff-clean-5, signoff-clean-4, signoff-clean-3 | met in the base revision; missed at the ECO revision's committed top (one pin) |
+| spacing at short edges, M2 and M3 | the kit's M1.S.2 to M1.S.5, which the flow's deck does not measure in full | no marker outside via arrays on either final layout; at the M3 pads of the grid's via arrays, tip-to-side gaps of 21 nm against 25 nm, a class that the flow's stock gcd design has too (8): 997 on the slice, 4,075 on the top with its slices (make short-edges, scripts/short_edges.drc) | signoff-clean-5 | met outside the stock class; not measured on the ECO revision's top |
+| scan shift | every flop on a chain; a shift through each chain of the final netlists | slice 8 chains with 1,854 flops, top 40 chains with 10,918 flops, pass (make scan-shift-slice, scan-shift-top); ECO revision passes in signoff-clean-3 | signoff-clean-5 | met |
+| four-state reset simulation | no control output unknown after reset (Icarus) | RTL passes; the final netlists fail, `box_ready` unknown 262 cycles after release (cycle 278), from one sequencer flop whose reset synthesis folded into its own feedback (make reset-xcheck; reset-xcheck-eco in signoff-clean-3) | signoff-clean-5, ci-checks-1 | missed on the netlists (signoff/pending) |
 | static IR drop | <= 3% per rail (2.0% slice, 1.0% top) | whole hierarchy in one analysis 0.91% on VDD and 0.80% on VSS of 0.63 V, top's own cells 0.78% and 0.77% (scripts/ir_flat.tcl); levels' sum 1.56% and 1.46% (scripts/ir_sum.py); ECO revision (signoff-clean-3, 359.6 mW) 0.94% and 0.84%, top's own cells 0.80% and 0.79%, sum 1.62% and 1.51%; sign-off's check reads 1.84% (ECO revision 1.87%) at slice 1's own node, a fault of the check | signoff-clean-4 | met by the project's checks; sign-off's item open (tool row) |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels | signoff-clean-4 | met |
 | mutants | 85% of 30, 70% of 20 in control | top 93.3% of all (28 of 30) and 100% in control; slice 100% of all and 90% in control | signoff-clean-4 | met |
-| cells | slice 27,000, top 18,000 (estimates) | slice 18,167 and top 28,799 at synthesis; slice 21,140 and top 33,734 routed | signoff-clean-4 | recorded |
+| cells | slice 27,000, top 18,000 (estimates) | slice 18,167 and top 28,799 at synthesis; slice 21,140 and top 33,735 routed | signoff-clean-5 | recorded |
 
 `QUERY_DEPTH` is 24, the setting within the accepted 8 to 24 that comes
 nearest the slice estimate (runs/synthesis-1.rst).
@@ -96,15 +101,18 @@ the earlier builds and probes that it repeated.
 Open, each listed in signoff/pending with its figure where a check
 fails on it:
 
-- The top's 1.0 GHz revision is not rebuilt on the present base
-  layout. Its first round (`make top-eco ECO_VARIANT=eco1
-  ECO_PERIOD=1000`) starts 69.0 ps short on 414 endpoints and its setup
-  repair stops with RSZ-0074 on a net whose stored global-route guides
-  no longer reach a moved pin (weaknesses below). The revision's
-  layouts and figures are therefore those of signoff-clean-3, whose top
-  has the `clk` pin 0.048 um wide on M5 that the kit's rule M5.W.3
-  forbids. Sign-off's DRC passed on them, since none of its windows
-  held that corner.
+- The top's 1.0 GHz revision is not rebuilt to its end on the present
+  base layout. Its first round (`make top-eco ECO_VARIANT=eco1
+  ECO_PERIOD=1000`, the recipe of `make signoff-eco-layout`), which
+  stopped in its setup repair on the base layout of signoff-clean-4,
+  now runs its repairs to the end on that of signoff-clean-5
+  (it changes 889 of 33,742 instances, 2.63%, routes with no violation of its own, and sign-off's timing groups on its extraction read +1.6 ps setup at func/SS and +10.1 ps hold at FF). Its second round, the revision's sign-off, its
+  checks (pin widths among them), the short-edge check and sign-off's
+  DRC with a draw that holds the south-west corner have not been run on
+  it. The revision's committed views and figures are therefore still
+  those of signoff-clean-3, whose top has the `clk` pin 0.048 um wide on
+  M5 that the kit's rule M5.W.3 forbids. Sign-off's DRC passed on them,
+  since none of its windows held that corner.
 
 - Sign-off's IR item at the top, in both revisions, is a fault of the
   check (`tool:`). It feeds each slice supply pin with the slice's
@@ -120,16 +128,12 @@ fails on it:
 
 Known weaknesses, not yet mended:
 
-- The global-route guides stored in the top's databases are those of
-  the last full global route for nets that a round's repair changed or
-  legalisation moved, so on the first 1.0 GHz round's database of
-  signoff-clean-3 7,886 of 34,623 nets have a pin outside their guides,
-  and repair_timing stops where it meets one with RSZ-0074
-  (runs/top-eco-3.rst). The second 1.0 GHz round therefore resizes on
-  sign-off's extraction and runs no repair_timing. On the base layout
-  of signoff-clean-4 the first round's setup repair meets such a net
-  (`net13202`) and stops. A full `global_route` on the routed database
-  routed no net and renewed no guide (runs/signoff-clean-4.rst).
+- A pin counts as reached by its net's guides when a guide box holds
+  the centre of a gcell that the pin's shapes touch
+  (flow/scripts/guide_cover.tcl). The global router places a pin in the
+  gcell of one of its access points, so a pin that spans two gcells can
+  pass this check with a guide in the other one; the check does not
+  look at layers either.
 - The stamp of the slice's closing round holds every ECO script, those
   that only the 1.0 GHz rounds use among them, and every stage of the
   top holds the slice's stamp and GDS, whose bytes carry the dates it
