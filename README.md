@@ -256,7 +256,11 @@ signoff-clean-3 the slice's closing round took 17 minutes, the top from synthesi
 its routed GDS 1 h 20 min, its five closing rounds 25 to 42 minutes
 each, and the sign-off runs and checks an hour. In signoff-clean-4, beside other runs, the
 top took 2 h 11 min from synthesis to its routed GDS, its rounds 42 to
-81 minutes each, and its sign-off run 56 minutes at eight jobs.
+81 minutes each, and its sign-off run 56 minutes at eight jobs. In
+signoff-clean-5 the slice took 24 minutes to its final database and 17
+to its closing round, the top 1 h 10 min from synthesis to its final
+database and 25 to 35 minutes a round, and the top's sign-off run
+about 32 minutes beside the 1.0 GHz rounds.
 
 `make signoff-eco`, after `make signoff`, makes the 1.0 GHz revision:
 a round on the slice (`ECO_PERIOD=1000`), its views, two rounds on the
