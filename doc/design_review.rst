@@ -209,8 +209,9 @@ findings, and the plan was changed for each.
        slice 2 with a BUFx2 driver; setup met at every corner after
        round 3, +4.4 ps at SS), top-closure-4 (+3.8 ps at SS after the
        slew round), top-closure-5 (+4.5 ps at SS, full sign-off run),
-       signoff-clean-3 (+2.5 ps at SS), signoff-clean-4 (+1.3 ps at SS,
-       the layout that make signoff builds)
+       signoff-clean-3 (+2.5 ps at SS), signoff-clean-4 (+1.3 ps at SS),
+       signoff-clean-5 (+2.2 ps at SS, the layout that make signoff
+       builds)
    * - 19
      - Each slice's sinks spread over about 101 ps with its SRAM clock
        pins latest, so the flat skew is 140.7 ps. The top's groups are

@@ -149,9 +149,10 @@ budget is referred to the mean clock arrival of the top's registers,
 which the constraints take as the clock pin of the register nearest that
 mean and the hand-off SDC names as the reference pin of each delay. At
 the slow corner that pin is clocked 519.7 ps after the ``clk`` pin in
-the base revision (runs/signoff-clean-4.rst) and 520.8 ps in the ECO
+the base revision of runs/signoff-clean-4.rst and 520.8 ps in the ECO
 revision (runs/signoff-clean-3.rst), on sign-off's setup paths, which
-carry the 5% late derate. Its
+carry the 5% late derate; it was not read again on the base layout of
+runs/signoff-clean-5.rst. Its
 arrival at the fast corner has not been reported on its own.
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every
 output to drive 4 fF. The budgets are the same in both revisions.
@@ -226,16 +227,17 @@ and hold in both modes at both corners in both revisions, but is not
 signed off in either, since sign-off's IR item stays open as a fault of
 the check; its open items and their figures are in signoff/pending and
 the README. The base revision's layouts are those that ``make signoff`` builds
-(runs/signoff-clean-4.rst). The ECO revision's are those of
-runs/signoff-clean-3.rst, since its first top round does not complete on
-the present base layout, and its top's ``clk`` pin is 0.048 um wide on
-M5, which the kit's rule M5.W.3 forbids. On the top's base revision,
-the fifth of its closing rounds, the clock reaches the sinks of the
-hierarchy 470.7 to 548.5 ps after the ``clk`` pin at the slow corner
-and 304.8 to 383.8 ps after it at the fast corner, in both modes, a
-skew of 77.8 ps and 78.9 ps (scripts/clock_tree.tcl). The top keeps
-+1.3 ps of setup slack at the slow corner and +10.2 ps of hold at the
-fast corner on sign-off's extraction.
+(runs/signoff-clean-5.rst). The ECO revision's delivered views are
+still those of runs/signoff-clean-3.rst, since its rounds on the
+present base layout have not been finished and signed off, and that
+top's ``clk`` pin is 0.048 um wide on M5, which the kit's rule M5.W.3
+forbids. On the top's base revision, the fifth of its closing rounds,
+the clock reaches the sinks of the hierarchy 470.7 to 548.5 ps after
+the ``clk`` pin at the slow corner and 305.7 to 383.7 ps after it at
+the fast corner, in both modes, a skew of 77.8 ps and 78.1 ps
+(scripts/clock_tree.tcl). The top keeps +2.2 ps of setup slack at the
+slow corner and +10.1 ps of hold at the fast corner on sign-off's
+extraction.
 
 The top's ECO revision is two timing ECO rounds on the base revision,
 which change 780 and then 2 instances. On it the
