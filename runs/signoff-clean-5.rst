@@ -169,7 +169,10 @@ of its own, and now reads the base flow's. ``make scan-shift-top``
 passes (40 chains, 10,918 flops). ``make reset-xcheck`` fails as
 listed (``box_ready`` unknown at cycle 278 on the netlists).
 ``make short-edges`` finds no marker outside the stock via-array class
-(slice 997, top with its slices 4,075).
+(slice 997, top with its slices 4,075). ``make ir-flat`` reads 0.91% on
+VDD and 0.80% on VSS over the whole hierarchy (the top's own cells
+0.78% and 0.77%), and ``make ir-sum`` 1.56% and 1.46%, as on
+signoff-clean-4.
 
 The 1.0 GHz revision
 --------------------
