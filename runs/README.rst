@@ -92,6 +92,7 @@ clean-4-eco1     25df80c  ECO round       -69.0   -8,839.7  +10.2  n/a          
 clean-5-slice    ddac559  sign-off        +137.8  0         +17.3  n/a             0    2,558  signoff-clean-5.rst, closing round; SIGNOFF PASS, 1.0 GHz round also PASS
 clean-5-top      ddac559  sign-off        +2.2    0         +10.1  n/a             0    4,398  signoff-clean-5.rst, round 5, hiz_top --record; open: ir (tool)
 clean-5-eco1     ddac559  sign-off        +1.6    0         +10.1  n/a             0    n/r    signoff-clean-5.rst, 1.0 GHz round 1 on round 5, parasitics and slack only
+clean-5-eco2     ddac559  sign-off        +2.4    0         +10.1  n/a             1    n/r    signoff-clean-5.rst, 1.0 GHz round 2; routing fails (1 M3 spacing); stopped before ir, drc
 ===============  =======  ==============  ======  ========  =====  ==============  ===  =====  ==================================
 
 n/a: the stage does not have the figure. n/r: not recorded by that run.
@@ -194,9 +195,11 @@ round's own figures), which stopped in its setup repair.
 clean-5-slice, clean-5-top and clean-5-eco1 come from a clean build at
 ddac559, whose rounds renew the guides that miss a pin: the slice's
 sign-off run, the top's full run with ``--record`` on its fifth closing
-round, and sign-off's extraction and timing groups alone on the top's
-first 1.0 GHz round, which ran its repairs to the end; their DRC column
-is sign-off's DRC group, or the round's router for clean-5-eco1.
+round, sign-off's extraction and timing groups alone on the top's
+first 1.0 GHz round, which ran its repairs to the end, and the
+sign-off run of the second, stopped before its DRC group; their DRC
+column is sign-off's DRC group, the round's router for clean-5-eco1
+and the routing group's count for clean-5-eco2.
 
 signoff.csv holds the main figures of the last recorded sign-off run of
 each level; ``signoff run ... --record`` writes it.

@@ -204,3 +204,53 @@ its guides, so the round did not need the renewal, and the case of
 signoff-clean-4 (``net13202``) was not met again. The mend is shown on
 the cells-moved copy of the slice above and on round 2 of the closing
 rounds (11 nets), not on that net.
+
+The recipe's second round then resized two cells that
+flow/scripts/eco_sizing.tcl picked on that extraction
+(``u_combiner/_17110_`` INVx2 SLVT to INVx11 LVT, and
+``u_dispatcher/_0582_`` AND4x1 LVT to SLVT; +2.75 ps on its own
+estimate, hold 10.07 ps at the fast corner) and routed them with only
+its start's seven markers. ``make eco-count-top`` counts 889 of 33,742
+instances (2.63%) for the first round against closure5 and 2 of 33,869
+(0.01%) for the second. The revision's hand-off views were written
+(views/eco) and sign-off ran with the record::
+
+   PASS  slack        42 of 42 items passed, 149 s
+   PASS  frozen       5 of 5 items passed, 135 s
+   PASS  equiv        6 of 6 items passed, 104 s
+   PASS  clocks       16 of 16 items passed, 310 s
+   PASS  lvs          7 of 7 items passed, 582 s
+   FAIL  routing      5 of 6 items passed, 793 s
+           fail rules/Metal_Spacing/M3: 1 in .../hiz_top_eco/routing/violations.txt: VSS and net9472 at 23.032 3.256 um
+
+with setup +2.4 ps at func/SS, +115.3 ps at TT and +171.0 ps at FF,
+and hold +10.1 ps at FF. The first round's router had reported that
+marker, and its routing gate let it stand as one of the start's::
+
+   eco: marker of the start, between nets that the round did not take up: Metal Spacing  srcs: net:VSS net:net9472  bbox = (23.0250, 3.2560) - (23.0400, 3.2570) on Layer M3
+
+The start passes sign-off's routing check, so the marker is the
+round's own. The gate holds a marker to be the round's only when one of
+its nets lies on a cell that the round changed, and net9472 does not;
+how its wire came to the violation was not traced. The miss is listed
+in signoff/pending. Mending the gate changes flow/scripts/eco.tcl, an
+input of every closing round, so it was left for the next build.
+
+On the revision's final layouts check_floorplan passes ``pin widths
+(702 shapes on M4 to M7)`` on the top, where it fails on the top of
+signoff-clean-3; ``make short-edges`` finds only the stock class (slice
+997, top 4,089); SLVT is 25.4% of the top's 33,862 cells and 19.9% over
+the hierarchy; ``make scan-shift-eco`` passes both levels.
+
+Not run
+-------
+
+The sign-off run of the 1.0 GHz revision was stopped by the end of the
+session before its IR and DRC groups, so runs/signoff.csv keeps
+signoff-clean-3's figures for hiz_top_eco. Its flat clock tree, flat
+timing and IR checks, ``make reset-xcheck-eco`` and sign-off's DRC
+with a draw of windows that holds the south-west corner were not run
+on it. ``make signoff`` and ``make signoff-eco`` ran as their separate
+targets in the main checkout on one build folder, not as one command.
+Of the checks' bad cases only ``make guides-bad`` and ``make
+scan-shift-bad`` were run on these layouts.

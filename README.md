@@ -27,11 +27,12 @@ first renews the global-route guides that miss a pin (run record
 signoff-clean-5). The slice (155.52 x 182.25 um, 52% starting
 utilization) is routed and then closed by one timing-ECO round of 625
 hold buffers. The top (716.04 x 213.57 um) is routed and closed by five
-rounds. The 1.0 GHz revision's figures and views are still those of
-signoff-clean-3 (commit 52d7cee): the slice's round changes no
-instance, and the top's two rounds stand on a base layout whose `clk`
-pin is 0.048 um wide on M5, twice the minimum width, which the kit's
-rule M5.W.3 forbids. Sign-off and the project's checks were
+rounds. The 1.0 GHz revision's views come from the same build: the slice's
+round changes no instance, and the top's two rounds stand on that base
+layout. Its last finished sign-off is still that of signoff-clean-3
+(commit 52d7cee), whose top has the `clk` pin 0.048 um wide on M5,
+twice the minimum width, which the kit's rule M5.W.3 forbids; rows
+that give its figures name that run. Sign-off and the project's checks were
 run on these layouts (signoff-clean-5).
 
 ## Targets and results
@@ -45,7 +46,7 @@ is an estimate.
 | core clock, slice | 960 MHz, slack >= 0 | setup +137.8 ps at func/SS; hold +17.3 ps at FF | signoff-clean-5 (as slice-closure-1) | met (SIGNOFF PASS) |
 | core clock, top | 960 MHz, slack >= 0 | setup +2.2 ps at func/SS, +136.0 at TT, +200.0 at FF; hold +10.1 ps at FF; slew at most 0.3197 ns (limit 0.32); flat timing +2.2 ps setup at SS, +10.1 ps hold at FF (scripts/flat_timing.tcl) | signoff-clean-5 | met in every sign-off group but IR (tool row) |
 | ECO revision, slice | 1.0 GHz, at most 4% of instances a round | setup +97.5 ps at func/SS, hold +17.2 ps at FF; 0 of 21,149 instances changed | signoff-clean-5 (as slice-eco-1) | met (SIGNOFF PASS) |
-| ECO revision, top | 1.0 GHz, at most 4% of instances a round | on the base layout of signoff-clean-3, whose `clk` pin breaks M5.W.3: setup +0.6 ps at func/SS, +110.4 at TT, +167.8 at FF; hold +10.1 ps at FF; slew at most 0.318 ns; flat timing +4.3 ps setup at SS, +8.5 ps hold at FF; round 1 changed 780 of 33,787 instances (2.31%), round 2 resized 2 of 33,926 (0.01%) (make eco-count-top). On the base layout of signoff-clean-5 round 1 runs its repairs to the end, changes 889 of 33,742 instances (2.63%), routes with no violation of its own and reads +1.6 ps setup at func/SS and +10.1 ps hold at FF on sign-off's extraction (timing groups only); its second round and full sign-off were not finished | signoff-clean-3, signoff-clean-5 | committed views and figures are those of signoff-clean-3; not rebuilt to its end on the present base |
+| ECO revision, top | 1.0 GHz, at most 4% of instances a round | on the base layout of signoff-clean-5: setup +2.4 ps at func/SS, +115.3 at TT, +171.0 at FF; hold +10.1 ps at FF (sign-off's slack group, every item passed); round 1 changed 889 of 33,742 instances (2.63%), round 2 resized 2 of 33,869 (0.01%) (make eco-count-top); pin widths pass (702 shapes). Last full sign-off, on the base layout of signoff-clean-3 whose `clk` pin breaks M5.W.3: setup +0.6 ps at func/SS, hold +10.1 ps at FF | signoff-clean-5, signoff-clean-3 | met in sign-off's timing groups; one M3 spacing violation (routing group); sign-off not finished |
 | boxes decided at the coarse levels | >= 1.0 per cycle | 1.000 | bench workload in sign-off | met in the bench |
 | block queries per slice | >= 1.0 per cycle | 1.000 (0.980 with updates) | bench workload in sign-off | met in the bench |
 | new-block update interval | <= 16 cycles | 16 | bench workload in sign-off | met in the bench |
@@ -75,10 +76,10 @@ nearest the slice estimate (runs/synthesis-1.rst).
 
 Release 1.0 (commit bb7e954) holds the top's earlier layouts,
 top-closure-5 and top-eco-3, which the scripts of today no longer
-build. The hand-off views in views/base come from signoff-clean-4 and
-those in views/eco from signoff-clean-3. The large views listed in each
-manifest.txt are written by `make signoff` and `make signoff-eco`, and
-the second now stops at the top's first round (below). `--release`
+build. The hand-off views in views/base and views/eco come from
+signoff-clean-5. The large views listed in each manifest.txt are
+written by `make signoff` and `make signoff-eco`; the 1.0 GHz
+revision's top holds one routing violation (below). `--release`
 passes on the slice's two configurations (runs/release-1.rst). It was
 not run on the top's, since it bars any open item.
 
@@ -97,18 +98,21 @@ the earlier builds and probes that it repeated.
 Open, each listed in signoff/pending with its figure where a check
 fails on it:
 
-- The top's 1.0 GHz revision is not rebuilt to its end on the present
-  base layout. Its first round (`make top-eco ECO_VARIANT=eco1
-  ECO_PERIOD=1000`, the recipe of `make signoff-eco-layout`), which
-  stopped in its setup repair on the base layout of signoff-clean-4,
-  now runs its repairs to the end on that of signoff-clean-5
-  (it changes 889 of 33,742 instances, 2.63%, routes with no violation of its own, and sign-off's timing groups on its extraction read +1.6 ps setup at func/SS and +10.1 ps hold at FF). Its second round, the revision's sign-off, its
-  checks (pin widths among them), the short-edge check and sign-off's
-  DRC with a draw that holds the south-west corner have not been run on
-  it. The revision's committed views and figures are therefore still
-  those of signoff-clean-3, whose top has the `clk` pin 0.048 um wide on
-  M5 that the kit's rule M5.W.3 forbids. Sign-off's DRC passed on them,
-  since none of its windows held that corner.
+- The top's 1.0 GHz revision is rebuilt on the present base layout
+  (signoff-clean-5) by the two rounds of `make signoff-eco-layout`: the
+  first, which stopped in its setup repair on the layout of
+  signoff-clean-4, changes 889 of 33,742 instances (2.63%), the second
+  resizes 2 of 33,869 (0.01%), and both route with no violation of
+  their own. views/eco holds its hand-off views. Its sign-off run
+  (`signoff run signoff/hiz_top_eco.toml --record`) passed its timing,
+  equivalence, frozen, clocks, LVS, function and mutant groups, and
+  failed its routing group on one M3 spacing violation between VSS and
+  `net9472`, which the first round's routing gate took for a marker of
+  its start (signoff/pending); the run was stopped by the end of a
+  session before its IR and DRC groups. The revision is not signed off, and runs/signoff.csv still holds
+  signoff-clean-3's figures for it. Its flat clock tree, flat timing
+  and IR checks, and sign-off's DRC with a draw that holds the
+  south-west corner, have not been run on it.
 
 - Sign-off's IR item at the top, in both revisions, is a fault of the
   check (`tool:`). It feeds each slice supply pin with the slice's
