@@ -14,9 +14,9 @@ timing-ECO rounds.
 The design is **not signed off**. The slice ends `SIGNOFF PASS` in both
 revisions. The top's base revision ends `SIGNOFF OPEN`, with every
 group passed but IR drop, which is listed as a fault of the check. The
-top's 1.0 GHz revision has not been rebuilt to its end on the present
-base layout (below), and the project's four-state reset simulation
-fails on the netlists. The RTL is
+top's 1.0 GHz revision is rebuilt on the present base layout but holds
+one routing violation and its sign-off run did not finish (below), and
+the project's four-state reset simulation fails on the netlists. The RTL is
 frozen at 186bd0b (Specification, RTL freeze), with one change made
 under the freeze's rule at e624bc3 for the top's timing in the wider
 die.
