@@ -92,7 +92,7 @@ clean-4-eco1     25df80c  ECO round       -69.0   -8,839.7  +10.2  n/a          
 clean-5-slice    ddac559  sign-off        +137.8  0         +17.3  n/a             0    2,558  signoff-clean-5.rst, closing round; SIGNOFF PASS, 1.0 GHz round also PASS
 clean-5-top      ddac559  sign-off        +2.2    0         +10.1  n/a             0    4,398  signoff-clean-5.rst, round 5, hiz_top --record; open: ir (tool)
 clean-5-eco1     ddac559  sign-off        +1.6    0         +10.1  n/a             0    n/r    signoff-clean-5.rst, 1.0 GHz round 1 on round 5, parasitics and slack only
-clean-5-eco2     ddac559  sign-off        +2.4    0         +10.1  n/a             1    n/r    signoff-clean-5.rst, 1.0 GHz round 2; routing fails (1 M3 spacing); stopped before ir, drc
+clean-5-eco2     ddac559  sign-off        +2.4    0         +10.1  n/a             1    n/r    signoff-clean-5.rst, 1.0 GHz round 2; routing fails (1 M3 spacing), open: ir (tool); stopped before drc
 ===============  =======  ==============  ======  ========  =====  ==============  ===  =====  ==================================
 
 n/a: the stage does not have the figure. n/r: not recorded by that run.

@@ -223,8 +223,12 @@ instances (2.63%) for the first round against closure5 and 2 of 33,869
    FAIL  routing      5 of 6 items passed, 793 s
            fail rules/Metal_Spacing/M3: 1 in .../hiz_top_eco/routing/violations.txt: VSS and net9472 at 23.032 3.256 um
 
+   OPEN  ir           0 of 2 items passed, 940 s
+           fail drop/VDD: 1.8667 % (at most 1), 13.1 mV at u_slice1 (309.744, 112.677) [open: tool: ...]
+
 with setup +2.4 ps at func/SS, +115.3 ps at TT and +171.0 ps at FF,
-and hold +10.1 ps at FF. The first round's router had reported that
+and hold +10.1 ps at FF. The IR items read as on signoff-clean-3's
+revision (1.87% and 1.86%), the listed fault of the check. The first round's router had reported that
 marker, and its routing gate let it stand as one of the start's::
 
    eco: marker of the start, between nets that the round did not take up: Metal Spacing  srcs: net:VSS net:net9472  bbox = (23.0250, 3.2560) - (23.0400, 3.2570) on Layer M3
@@ -246,7 +250,7 @@ Not run
 -------
 
 The sign-off run of the 1.0 GHz revision was stopped by the end of the
-session before its IR and DRC groups, so runs/signoff.csv keeps
+session before its DRC group, so runs/signoff.csv keeps
 signoff-clean-3's figures for hiz_top_eco. Its flat clock tree, flat
 timing and IR checks, ``make reset-xcheck-eco`` and sign-off's DRC
 with a draw of windows that holds the south-west corner were not run

@@ -108,8 +108,9 @@ fails on it:
   equivalence, frozen, clocks, LVS, function and mutant groups, and
   failed its routing group on one M3 spacing violation between VSS and
   `net9472`, which the first round's routing gate took for a marker of
-  its start (signoff/pending); the run was stopped by the end of a
-  session before its IR and DRC groups. The revision is not signed off, and runs/signoff.csv still holds
+  its start (signoff/pending); its IR items read 1.87% and 1.86%, the
+  listed fault of the check, and the run was stopped by the end of a
+  session before its DRC group. The revision is not signed off, and runs/signoff.csv still holds
   signoff-clean-3's figures for it. Its flat clock tree, flat timing
   and IR checks, and sign-off's DRC with a draw that holds the
   south-west corner, have not been run on it.
