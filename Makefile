@@ -18,7 +18,7 @@ include scripts/reset.mk
   scan-shift-eco reset-xcheck-eco
 
 help:
-	@echo "make ci           landing checks: function, slice flow to global placement, top floorplan, early sign-off of both levels"
+	@echo "make ci           landing checks: function, the ECO routing gate, slice flow to global placement, top floorplan, early sign-off of both levels"
 	@echo "make slice-place  slice through detailed placement; make top-place for the top"
 	@echo "make model        Murphi models of the ordering rules (outside CI)"
 	@echo "make signoff      every level from a clean build to GDS, then the sign-off command and the project's own checks"
@@ -42,7 +42,7 @@ early:
 	signoff run signoff/hiz_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/ci/hiz_slice.early
 	signoff run signoff/hiz_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out build/ci/hiz_top.early
 
-ci: function ci-flow
+ci: function eco-gate-bad ci-flow
 	$(MAKE) early
 
 # IR-drop feed points from the final layouts: the top's M7 straps where they cross the slices' M6 straps,

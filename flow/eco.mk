@@ -32,11 +32,15 @@ eco_top_slice = HIZ_SLICE_VIEWS=$(ECO_SLICE_VIEWS) \
 # flow's own final report, netlist, DEF and GDS
 eco_clock = $(if $(ECO_PERIOD),HIZ_CLOCK_PERIOD=$(ECO_PERIOD))
 eco_guides = $(call hiz_variant,$(1),$(ECO_VARIANT))/eco_guides.txt
+eco_start_markers = $(call hiz_variant,$(1),$(ECO_VARIANT))/eco_start_markers.rpt
 eco_round = mkdir -p $(call hiz_variant,$(1),$(ECO_VARIANT)) && \
+  $(call hiz_run,$(1),$(HIZ_ROOT)/flow/scripts/start_markers.tcl,eco_start_markers) FLOW_VARIANT=$(ECO_VARIANT) $(2) \
+    HIZ_ECO_START=$(call eco_start,$(1)) HIZ_ECO_START_MARKERS=$(call eco_start_markers,$(1)) && \
   $(call hiz_run,$(1),$(HIZ_ROOT)/flow/scripts/guides.tcl,eco_guides) FLOW_VARIANT=$(ECO_VARIANT) $(2) \
     HIZ_ECO_START=$(call eco_start,$(1)) HIZ_ECO_GUIDES=$(call eco_guides,$(1)) && \
   $(call hiz_run,$(1),$(HIZ_ROOT)/flow/scripts/eco.tcl,eco) FLOW_VARIANT=$(ECO_VARIANT) $(2) $(eco_clock) \
     HIZ_ECO_START=$(call eco_start,$(1)) HIZ_ECO_PARASITICS=$(call eco_parasitics,$(1)) HIZ_ECO_GUIDES=$(call eco_guides,$(1)) \
+    HIZ_ECO_START_MARKERS=$(call eco_start_markers,$(1)) \
     HIZ_ECO_SDC=$(call eco_sdc,$(1)) HIZ_ECO_REPAIRS='$(ECO_REPAIRS)' HIZ_ECO_LIMIT=$(ECO_LIMIT) HIZ_ECO_ROUTE=$(ECO_ROUTE) \
     HIZ_ECO_REMOVE_BUFFERS=$(ECO_REMOVE_BUFFERS) $(if $(ECO_SIZES),HIZ_ECO_SIZES=$(ECO_SIZES)) && \
   cp $(call hiz_variant,$(1),$(ECO_VARIANT))/6_1_fill.sdc $(call hiz_variant,$(1),$(ECO_VARIANT))/6_final.sdc && \
@@ -52,7 +56,7 @@ slice_closure_args = root=$(HIZ_ROOT) label='hiz_slice closing round' stamp=$(hi
   result='$(addprefix $(hiz_slice_final)/,6_final.odb 6_final.gds 6_final.spef 6_final.v)' \
   previous=$(call hiz_stamp,hiz_slice,final) later=$(HIZ_SLICE_VIEWS)/hiz_slice.stamp \
   config=$(HIZ_ROOT)/flow/hiz_slice/config.mk variables='SDC_FILE PRE_GLOBAL_ROUTE_TCL' \
-  inputs='$(addprefix $(HIZ_ROOT)/flow/scripts/,eco.tcl guides.tcl guide_cover.tcl) $(HIZ_ROOT)/scripts/eco_changes.tcl' \
+  inputs='$(addprefix $(HIZ_ROOT)/flow/scripts/,eco.tcl eco_gate.tcl start_markers.tcl guides.tcl guide_cover.tcl) $(HIZ_ROOT)/scripts/eco_changes.tcl' \
   $(hiz_settings) setting=ECO_REPAIRS='design setup hold' setting=ECO_LIMIT=$(ECO_LIMIT) setting=ECO_ROUTE=all
 
 slice-closure: slice-final
@@ -117,7 +121,7 @@ top_round_removal_4 = 0
 top_round_removal_5 = 0
 top_round_args = root=$(HIZ_ROOT) config=$(HIZ_ROOT)/flow/hiz_top/config.mk \
   variables='SDC_FILE PRE_GLOBAL_ROUTE_TCL HIZ_BLOCK_VIEW' \
-  inputs='$(addprefix $(HIZ_ROOT)/flow/scripts/,eco.tcl guides.tcl guide_cover.tcl clock_rebalance.tcl strays.tcl crossings.tcl slews.tcl repeaters.tcl sizes.tcl) $(HIZ_ROOT)/scripts/eco_changes.tcl' \
+  inputs='$(addprefix $(HIZ_ROOT)/flow/scripts/,eco.tcl eco_gate.tcl start_markers.tcl guides.tcl guide_cover.tcl clock_rebalance.tcl strays.tcl crossings.tcl slews.tcl repeaters.tcl sizes.tcl) $(HIZ_ROOT)/scripts/eco_changes.tcl' \
   $(hiz_settings) setting=ECO_LIMIT=$(TOP_CLOSURE_LIMIT) setting=ECO_ROUTE=$(top_round_route_$(1)) \
   setting=ECO_REMOVE_BUFFERS=$(top_round_removal_$(1)) slice='$(hiz_slice_files)' \
   label='hiz_top closing round $(1)' stamp=$(call hiz_top_round,$(1))/6_final.stamp \

@@ -52,7 +52,7 @@ hiz_expect_failure = status=$$?; grep -E '^(FAIL|pass|Error)' $(1); \
 
 .PHONY: checks checks-bad check-views slvt-share slvt-share-bad utilization utilization-bad \
   channel-width channel-width-bad clock-tree clock-tree-bad flat-timing flat-timing-bad spef-ground-bad ir-sum ir-sum-bad ir-sum-own-bad \
-  ir-flat ir-flat-bad short-edges short-edges-bad floorplan-final guides-bad
+  ir-flat ir-flat-bad short-edges short-edges-bad floorplan-final guides-bad eco-gate-bad
 
 checks:
 	failures=0; \
@@ -62,7 +62,7 @@ checks:
 	test $$failures -eq 0
 
 checks-bad: slvt-share-bad utilization-bad channel-width-bad clock-tree-bad flat-timing-bad spef-ground-bad ir-sum-bad ir-sum-own-bad ir-flat-bad \
-  short-edges-bad guides-bad
+  short-edges-bad guides-bad eco-gate-bad
 
 # netlists and estimated parasitics of a stage before routing, in place of the final ones
 check-views:
@@ -237,3 +237,8 @@ guides-bad:
 	  > $(HIZ_CHECKS)/bad/guides_renewed.out 2>&1; \
 	  status=$$?; grep '^guides:' $(HIZ_CHECKS)/bad/guides_renewed.out; \
 	  test $$status -eq 0 && grep -q -E '^guides: wrote new guides of [1-9][0-9]* nets .*; 0 nets still miss a pin' $(HIZ_CHECKS)/bad/guides_renewed.out
+
+# the ECO rounds' routing gate on a round's report that holds markers which the start's report lacks: each counts
+# as the round's own, and a missing or unreadable start report stops the gate
+eco-gate-bad:
+	openroad -no_init -exit $(HIZ_ROOT)/tests/eco_gate/test.tcl

@@ -5,7 +5,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set start_database $::env(HIZ_ECO_START)
 set parasitics $::env(HIZ_ECO_PARASITICS)
-foreach file [list $start_database $parasitics/SS.spef $parasitics/FF.spef $::env(HIZ_ECO_SDC) $::env(HIZ_ECO_GUIDES)] {
+foreach file [list $start_database $parasitics/SS.spef $parasitics/FF.spef $::env(HIZ_ECO_SDC) $::env(HIZ_ECO_GUIDES) \
+    $::env(HIZ_ECO_START_MARKERS)] {
   if {![file exists $file]} {
     utl::error FLW 940 "eco: no $file"
   }
@@ -349,33 +350,10 @@ proc eco_free_pins {route_log} {
   return $freed
 }
 
-# a marker between nets that the round did not take up, supplies among them, is the start's own: the router finds
-# such markers on round 3's database with no net taken up at all, where sign-off's DRC passed
-# (runs/top-closure-4.rst). Once every wire is taken up, a marker counts unless an earlier pass of the round had
-# it as the start's own, between the same nets at the same place, since the full passes of round 4 in
-# top-closure-4 and in a clean build made each of those again (runs/top-closure-6.rst).
-set eco_all_taken 0
-set eco_start_markers {}
-proc eco_marker_key {marker} {
-  string trim [regsub -all {\s+} $marker { }]
-}
-proc eco_marker_inherited {marker} {
-  if {$::eco_all_taken} {
-    return [expr {[eco_marker_key $marker] in $::eco_start_markers}]
-  }
-  if {![regexp {srcs:([^\n]*)} $marker -> sources] || [string trim $sources] eq ""} {
-    return 0
-  }
-  foreach source [string trim $sources] {
-    if {![regexp {^net:(.+)$} $source -> name] || [dict exists $::touched $name]} {
-      return 0
-    }
-  }
-  if {[eco_marker_key $marker] ni $::eco_start_markers} {
-    lappend ::eco_start_markers [eco_marker_key $marker]
-  }
-  return 1
-}
+# the routing gate: a marker counts as the round's violation unless the start has the same one
+source $::env(HIZ_ROOT)/flow/scripts/eco_gate.tcl
+set eco_start_markers [eco_gate_start $::env(HIZ_ECO_START_MARKERS)]
+puts "eco: [dict size $eco_start_markers] markers of the start, from $::env(HIZ_ECO_START_MARKERS)"
 
 proc eco_route {pass args} {
   set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
@@ -392,23 +370,19 @@ proc eco_route {pass args} {
     eco_free_pins $route_log
     return -1
   }
-  set violations 0
-  set inherited 0
+  set text {}
   if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    set text [read $channel]
-    close $channel
-    foreach marker [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
-      if {[eco_marker_inherited $marker]} {
-        puts "eco: marker of the start, between nets that the round did not take up:[string map [list \n { }] $marker]"
-        incr inherited
-      } else {
-        incr violations
-      }
-    }
+    set text [eco_gate_read $drc_report]
   }
-  puts "eco: routing pass $pass left $violations violations, and $inherited of the start's own"
-  return $violations
+  lassign [eco_gate_judge $text $::eco_start_markers] own inherited
+  foreach marker $inherited {
+    puts "eco: marker that the start has too:[string map [list \n { }] $marker]"
+  }
+  foreach marker $own {
+    puts "eco: marker of the round:[string map [list \n { }] $marker]"
+  }
+  puts "eco: routing pass $pass left [llength $own] violations, and [llength $inherited] of the start's own"
+  return [llength $own]
 }
 
 # the router keeps the wires of untouched nets, and where a new wire meets one of them its count of violations
@@ -436,7 +410,6 @@ if {$violations != 0} {
     }
   }
   puts "eco: wires of all $count routed nets taken up"
-  set eco_all_taken 1
   # the router keeps the last end iteration that it was given, so the full pass names its default of 64.
   # Without it, the top's round 4 in a clean build stopped after the fourth iteration at 14 violations.
   set violations [eco_route 2 {*}$route_args -droute_end_iter 64]

@@ -228,7 +228,8 @@ The test command, which CI runs through .ci/run:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on the
-top and on the slice, the slice's flow through global placement with the
+top and on the slice, the ECO rounds' routing gate on its test reports
+(tests/eco_gate), the slice's flow through global placement with the
 floorplan, pin, scan-chain and constraint checks
 (scripts/check_floorplan.tcl), a slice abstract from that database, the
 top's synthesis and floorplan with the same checks, and `signoff run
