@@ -226,12 +226,11 @@ on-chip variation, in both revisions
 and hold in both modes at both corners in both revisions, but is not
 signed off in either, since sign-off's IR item stays open as a fault of
 the check; its open items and their figures are in signoff/pending and
-the README. The base revision's layouts are those that ``make signoff`` builds
-(runs/signoff-clean-5.rst). The ECO revision's delivered views are
-still those of runs/signoff-clean-3.rst, since its rounds on the
-present base layout have not been finished and signed off, and that
-top's ``clk`` pin is 0.048 um wide on M5, which the kit's rule M5.W.3
-forbids. On the top's base revision, the fifth of its closing rounds,
+the README. The base revision's layouts are those that ``make signoff``
+built at commit ddac559 (runs/signoff-clean-5.rst). The ECO revision's
+delivered views come from its two rounds on that base layout, and its
+top holds one M3 spacing violation, so it is not signed off. On the
+top's base revision, the fifth of its closing rounds,
 the clock reaches the sinks of the hierarchy 470.7 to 548.5 ps after
 the ``clk`` pin at the slow corner and 305.7 to 383.7 ps after it at
 the fast corner, in both modes, a skew of 77.8 ps and 78.1 ps
@@ -240,9 +239,10 @@ slow corner and +10.1 ps of hold at the fast corner on sign-off's
 extraction.
 
 The top's ECO revision is two timing ECO rounds on the base revision,
-which change 780 and then 2 instances. On it the
-clock reaches the sinks 473.1 to 551.4 ps after the ``clk`` pin at the
-slow corner and 297.7 to 385.1 ps after it at the fast corner, a skew of
-78.3 ps and 87.4 ps. At 1.0 GHz the top keeps
-+0.6 ps of setup slack at the slow corner and +10.1 ps of hold at the
-fast corner on sign-off's extraction.
+which change 889 and then 2 instances (runs/signoff-clean-5.rst). At
+1.0 GHz the top keeps +2.4 ps of setup slack at the slow corner and
++10.1 ps of hold at the fast corner on sign-off's extraction. Its clock
+arrivals at the sinks have not been measured on these rounds. On the
+earlier rounds of runs/signoff-clean-3.rst the clock reached the sinks
+473.1 to 551.4 ps after the ``clk`` pin at the slow corner and 297.7 to
+385.1 ps after it at the fast corner, a skew of 78.3 ps and 87.4 ps.

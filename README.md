@@ -14,26 +14,31 @@ timing-ECO rounds.
 The design is **not signed off**. The slice ends `SIGNOFF PASS` in both
 revisions. The top's base revision ends `SIGNOFF OPEN`, with every
 group passed but IR drop, which is listed as a fault of the check. The
-top's 1.0 GHz revision is rebuilt on the present base layout but holds
-one routing violation and its sign-off run did not finish (below), and
-the project's four-state reset simulation fails on the netlists. The RTL is
-frozen at 186bd0b (Specification, RTL freeze), with one change made
-under the freeze's rule at e624bc3 for the top's timing in the wider
-die.
+top's 1.0 GHz revision holds one routing violation and its sign-off run
+did not finish (below), and the project's four-state reset simulation
+fails on the netlists. The RTL is frozen at 186bd0b (Specification, RTL
+freeze), with one change made under the freeze's rule at e624bc3 for
+the top's timing in the wider die.
 
-The base revision's layouts are those that `make signoff-layout` built
-from commit ddac559 in an empty build folder, where every ECO round
-first renews the global-route guides that miss a pin (run record
+The figures below come from the layouts that `make signoff-layout`
+built from commit ddac559 in an empty build folder (run record
 signoff-clean-5). The slice (155.52 x 182.25 um, 52% starting
 utilization) is routed and then closed by one timing-ECO round of 625
 hold buffers. The top (716.04 x 213.57 um) is routed and closed by five
-rounds. The 1.0 GHz revision's views come from the same build: the slice's
-round changes no instance, and the top's two rounds stand on that base
-layout. Its last finished sign-off is still that of signoff-clean-3
-(commit 52d7cee), whose top has the `clk` pin 0.048 um wide on M5,
-twice the minimum width, which the kit's rule M5.W.3 forbids; rows
-that give its figures name that run. Sign-off and the project's checks were
-run on these layouts (signoff-clean-5).
+rounds. The 1.0 GHz revision's views come from the same build: the
+slice's round changes no instance, and the top's two rounds stand on
+that base layout. The first of them made an M3 spacing violation that
+its routing gate let stand. The revision's last finished sign-off is
+still that of signoff-clean-3 (commit 52d7cee), whose top has the `clk`
+pin 0.048 um wide on M5, twice the minimum width, which the kit's rule
+M5.W.3 forbids; rows that give its figures name that run.
+
+Since commit 01b8f36 every ECO round's routing gate counts a marker as
+the round's own unless its start has the same one, so the scripts of
+today build both revisions again. That build (signoff-clean-6) has not
+finished. Its slice is the same as signoff-clean-5's and signs off in
+both revisions, and its top had finished two of its five closing rounds
+when the session ended (runs/signoff-clean-6.rst).
 
 ## Targets and results
 
@@ -98,22 +103,21 @@ the earlier builds and probes that it repeated.
 Open, each listed in signoff/pending with its figure where a check
 fails on it:
 
-- The top's 1.0 GHz revision is rebuilt on the present base layout
-  (signoff-clean-5) by the two rounds of `make signoff-eco-layout`: the
-  first, which stopped in its setup repair on the layout of
-  signoff-clean-4, changes 889 of 33,742 instances (2.63%), the second
-  resizes 2 of 33,869 (0.01%), and both route with no violation of
-  their own. views/eco holds its hand-off views. Its sign-off run
-  (`signoff run signoff/hiz_top_eco.toml --record`) passed its timing,
-  equivalence, frozen, clocks, LVS, function and mutant groups, and
-  failed its routing group on one M3 spacing violation between VSS and
-  `net9472`, which the first round's routing gate took for a marker of
-  its start (signoff/pending); its IR items read 1.87% and 1.86%, the
-  listed fault of the check, and the run was stopped by the end of a
-  session before its DRC group. The revision is not signed off, and runs/signoff.csv still holds
-  signoff-clean-3's figures for it. Its flat clock tree, flat timing
-  and IR checks, and sign-off's DRC with a draw that holds the
-  south-west corner, have not been run on it.
+- The top's 1.0 GHz revision on the base layout of signoff-clean-5
+  (commit 0a857a3) is the two rounds of `make signoff-eco-layout`,
+  which change 889 of 33,742 instances (2.63%) and then resize 2 of
+  33,869 (0.01%). views/eco holds its hand-off views. Its sign-off run
+  passed its timing, equivalence, frozen, clocks, LVS, function and
+  mutant groups, and failed its routing group on one M3 spacing
+  violation between VSS and `net9472` at (23.032, 3.256) um, which the
+  first round made and its routing gate took for a marker of its start
+  (signoff/pending). Its IR items read 1.87% and 1.86%, the listed
+  fault of the check, and the run stopped before its DRC group. The
+  mended gate is in the scripts, and the revision has not been built
+  on it yet. runs/signoff.csv holds signoff-clean-3's figures for the
+  revision. Its flat clock tree, flat timing and IR checks, `make
+  reset-xcheck-eco` and sign-off's DRC with a draw that holds the
+  south-west corner have not been run on it.
 
 - Sign-off's IR item at the top, in both revisions, is a fault of the
   check (`tool:`). It feeds each slice supply pin with the slice's
@@ -161,13 +165,14 @@ Known weaknesses, not yet mended:
   placement estimates with a 20% margin (top-closure-4). A repeater
   that a timing round adds is still sized without its wire until that
   step runs.
-- The router reports markers on the top's routed database with no net
-  taken up, where sign-off's DRC passes; five of them, clock-tree wires
-  against VDD rails in the strip, no reroute clears. The routing gate
-  of a round lets such markers stand when no net of the round is among
-  their sources, or when an earlier pass of the round had them between
-  the same nets at the same place (runs/top-closure-4.rst,
-  runs/top-closure-6.rst).
+- The detailed router's checker (`drt::check_drc`) reports markers on
+  a routed database read back from disk that the router's own last pass
+  did not report and that sign-off's DRC passes (218 on the slice's
+  routed layout and 265 on its closing round, runs/signoff-clean-6.rst).
+  A round's routing gate measures its start with that checker and lets
+  a marker stand only where the start has the same one, so a violation
+  that a round makes at the place of such a marker of its start, between
+  the same nets, would pass the gate (flow/scripts/eco_gate.tcl).
 - The eco sessions' own slack figures, with both corners loaded, differ
   from sign-off's (the second 1.0 GHz round reads -4.5 ps where
   sign-off reads +0.6 ps). They are not used as sign-off figures.
@@ -262,7 +267,10 @@ top took 2 h 11 min from synthesis to its routed GDS, its rounds 42 to
 signoff-clean-5 the slice took 24 minutes to its final database and 17
 to its closing round, the top 1 h 10 min from synthesis to its final
 database and 25 to 35 minutes a round, and the top's sign-off run
-about 32 minutes beside the 1.0 GHz rounds.
+about 32 minutes beside the 1.0 GHz rounds. In signoff-clean-6 the
+slice took 43 minutes to its final database and 28 to its closing
+round, the top 2 h 11 min from synthesis to its final database, and its
+first closing round 76 minutes with the extraction before it.
 
 `make signoff-eco`, after `make signoff`, makes the 1.0 GHz revision:
 a round on the slice (`ECO_PERIOD=1000`), its views, two rounds on the
