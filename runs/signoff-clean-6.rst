@@ -93,10 +93,17 @@ marker left::
    eco: wires of all 33117 routed nets taken up
    eco: routing pass 2 left 0 violations, and 0 of the start's own
 
+The second round renewed the guides of 11 nets, started at -39.4 ps
+setup and -1.7 ps hold, changed 38 of 33,689 instances (0.11%) and
+rerouted every net with no marker left, against 370 of its start, as in
+signoff-clean-5. The third round, the first that reroutes only the
+changed nets, started at -8.8 ps setup and +5.6 ps hold and changed 24
+of 33,718 instances, against 374 markers of its start.
+
 Not finished
 ------------
 
-The session ended with the top's second closing round running, so the
+The session ended with the top's third closing round in its routing, so the
 base revision's top, the 1.0 GHz rounds on it and every sign-off and
 check of the top were not run on this build. The gate has therefore not
 yet been seen on the top's first 1.0 GHz round, where the VSS-net9472

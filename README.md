@@ -37,8 +37,8 @@ Since commit 01b8f36 every ECO round's routing gate counts a marker as
 the round's own unless its start has the same one, so the scripts of
 today build both revisions again. That build (signoff-clean-6) has not
 finished. Its slice is the same as signoff-clean-5's and signs off in
-both revisions, and its top had finished two of its five closing rounds
-when the session ended (runs/signoff-clean-6.rst).
+both revisions, and its top had finished two of its five closing rounds,
+each with no marker left, when the session ended (runs/signoff-clean-6.rst).
 
 ## Targets and results
 
@@ -173,6 +173,10 @@ Known weaknesses, not yet mended:
   a marker stand only where the start has the same one, so a violation
   that a round makes at the place of such a marker of its start, between
   the same nets, would pass the gate (flow/scripts/eco_gate.tcl).
+- A round's routing pass reads no marker when the router wrote no
+  report (flow/scripts/eco.tcl, `eco_route`). The router writes an empty
+  report when it leaves no violation, so a missing one would mean a
+  fault of the router, which the gate does not catch.
 - The eco sessions' own slack figures, with both corners loaded, differ
   from sign-off's (the second 1.0 GHz round reads -4.5 ps where
   sign-off reads +0.6 ps). They are not used as sign-off figures.
